@@ -390,6 +390,7 @@ DEFAULT_INPUTS = {
 
 # Model's own choices where the interface leaves the figure internal
 CONFIG_WAIT = 4
+COPY_CYCLES = 9
 BIST_CYCLES = len(MARCH_OPS) + 1
 
 ID_VALUE = 0x4B470100
@@ -429,6 +430,8 @@ class KeygenTop:
         self.command = 0
         self.pending = 0
         self.read_flight = 0
+        self.copy_wait = 0
+        self.copy_word = None
         self.data = [None] * 32
         self.ack = 0
         self.ack_error = 0
@@ -662,7 +665,8 @@ class KeygenTop:
         in_bist = ins["mbist_mode"]
         done = self.bist_done if in_bist else 0
         fail = self.bist_fail if in_bist else 0
-        return self.pending | (self.status_aborted << 1) | (done << 8) | (fail << 16)
+        busy = self.pending | (1 if self.copy_wait else 0)
+        return busy | (self.status_aborted << 1) | (done << 8) | (fail << 16)
 
     def clock_config_access(self, later, ins, core_rst, axi_rst):
         # aborted flag, cleared by the AXI reset only
@@ -670,6 +674,21 @@ class KeygenTop:
             later.set(self, "status_aborted", 0)
         elif core_rst and self.pending:
             later.set(self, "status_aborted", 1)
+
+        # read copy: a read's word reaches DATA eight cycles after its column
+        # register captured it, through a core reset too
+        if self.read_flight:
+            later.set(self, "copy_word", self.srams[(self.command >> 8) & 0x7].rd_out)
+            later.set(self, "copy_wait", COPY_CYCLES)
+        if self.copy_wait:
+            later.set(self, "copy_wait", self.copy_wait - 1)
+            if self.copy_wait == 1:
+                if self.copy_word is None:
+                    later.set(self, "data", [None] * 32)
+                else:
+                    later.set(self, "data", [(self.copy_word >> (8 * i)) & 0xFF for i in range(32)])
+                if not core_rst:
+                    later.set(self, "pending", 0)
 
         # A request answered before the reset keeps its response, new ones get SLVERR
         if core_rst:
@@ -686,14 +705,8 @@ class KeygenTop:
 
         # command execution
         if self.read_flight:
-            word = self.srams[(self.command >> 8) & 0x7].rd_out
-            if word is None:
-                later.set(self, "data", [None] * 32)
-            else:
-                later.set(self, "data", [(word >> (8 * i)) & 0xFF for i in range(32)])
             later.set(self, "read_flight", 0)
-            later.set(self, "pending", 0)
-        elif self.pending and not self.r1_valid and not ins["mbist_mode"]:
+        elif self.pending and not self.r1_valid and not ins["mbist_mode"] and not self.copy_wait:
             if self.command & 1:
                 later.set(self, "pending", 0)
             else:
@@ -750,7 +763,7 @@ class KeygenTop:
             if write:
                 target = (wdata >> 8) & 0x7
                 refused = (ins["mbist_mode"] or ins["test_mode"] or self.pending
-                           or target >= self.tiles)
+                           or self.copy_wait or target >= self.tiles)
                 if refused:
                     error = 1
                 else:
@@ -763,7 +776,7 @@ class KeygenTop:
             if known(*bytes_now):
                 rdata = sum(b << (8 * i) for i, b in enumerate(bytes_now))
             if write:
-                if self.pending:
+                if self.pending or self.copy_wait:
                     error = 1
                 else:
                     merged = list(self.data)

@@ -367,6 +367,25 @@ def test_core_reset_aborts_pending_command():
     assert bench.read(0x4) == (OKAY, 0x0)
 
 
+def test_core_reset_during_read_copy_loads_data():
+    bench = Bench()
+    bench.reset()
+    word = int("fedcba9876543210" * 4, 16)
+    bench.load_word(2, 9, word)
+    for j in range(8):
+        assert bench.write(0x20 + 4 * j, 0) == OKAY
+    assert bench.write(0x8, (2 << 8) | (9 << 16)) == OKAY
+    while not bench.model.read_flight:
+        bench.cycle()
+    for _ in range(3):
+        out = bench.cycle(rst_n=0)
+        assert out["busy"]
+    bench.wait_idle()
+    assert bench.read(0x4) == (OKAY, 0x2)
+    for j in range(8):
+        assert bench.read(0x20 + 4 * j) == (OKAY, (word >> (32 * j)) & 0xFFFFFFFF)
+
+
 def test_axi_reset_keeps_pending_command():
     bench = Bench()
     bench.reset()

@@ -28,12 +28,15 @@ module config_access #(
   output logic [TILES-1:0]      command_request,
   output logic                  command_write,
   output logic [5:0]            command_profile,
-  output logic [255:0]          command_data,
 
-  // column read banks, west first
-  output logic [1:0]            bank_load,
-  output logic [1:0]            bank_row,
-  input  logic [2*256-1:0]      bank_data,
+  // column registers, west first
+  output logic [3:0]            stage_strobe,
+  output logic [2:0]            stage_index,
+  output logic [31:0]           stage_data,
+  output logic [1:0]            capture,
+  output logic [1:0]            capture_row,
+  output logic [2:0]            readout_index,
+  input  logic [2*32-1:0]       readout_data,
 
   // tile config bus
   output logic [6:0]            cfg_addr,
@@ -83,7 +86,6 @@ module config_access #(
   logic [7:0][31:0] data;
   logic             pending;
   logic             command_armed;
-  logic             read_capture;
   logic [2:0]       command_tile;
   logic [7:0][3:0]  data_byte_write;
   logic             aborted;
@@ -97,13 +99,22 @@ module config_access #(
   logic             access_start;
   logic             execute;
 
-  assign command_data = data;
-  assign bank_row     = command_tile[1:0];
+  logic             copy_active;
+  logic [2:0]       copy_index;
+  logic             copy_load;
+  logic [2:0]       copy_load_index;
+  logic             copy_column;
+  logic             copy_busy;
+  logic [31:0]      copied_word;
+  logic             busy;
 
-  assign status_word  = {8'h00, mbist_fail, 7'h00, mbist_done, 6'h00, aborted, pending};
+  assign copy_busy = (capture != 2'b00) | copy_active | copy_load;
+  assign busy      = pending | copy_busy;
+
+  assign status_word  = {8'h00, mbist_fail, 7'h00, mbist_done, 6'h00, aborted, busy};
   assign command_word = {10'h000, command_profile, 5'h00, command_tile, 7'h00, command_write};
 
-  assign command_refused = mbist_mode | test_mode | pending | ({1'b0, request_wdata[10:8]} >= 4'(TILES));
+  assign command_refused = mbist_mode | test_mode | busy | ({1'b0, request_wdata[10:8]} >= 4'(TILES));
   assign tile_refused    = !tile_present | test_mode;
 
   assign access_start = request & request_settled & !acknowledge & !tile_reading;
@@ -150,8 +161,6 @@ module config_access #(
       pending           <= 1'b0;
       command_armed     <= 1'b0;
       command_request   <= '0;
-      bank_load         <= '0;
-      read_capture      <= 1'b0;
       command_write     <= 1'b0;
       command_tile      <= 3'd0;
       command_profile   <= 6'd0;
@@ -184,7 +193,7 @@ module config_access #(
             end
           end
           else if (select_data) begin
-            if (pending)
+            if (busy)
               acknowledge_error <= 1'b1;
             else
               data_byte_write[data_index] <= request_wstrb;
@@ -224,28 +233,61 @@ module config_access #(
       end
 
       // SRAM command
-      // A read takes two edges after the SRAM's: the column's read bank
-      // captures rd_out, then DATA captures the bank.
       if (execute) begin
         command_armed   <= 1'b0;
         command_request <= '0;
         if (command_write)
           pending <= 1'b0;
-        else
-          bank_load[command_tile[2]] <= 1'b1;
       end
 
-      if (bank_load != 2'b00) begin
-        bank_load    <= '0;
-        read_capture <= 1'b1;
-      end
-
-      if (read_capture) begin
-        read_capture <= 1'b0;
-        pending      <= 1'b0;
-      end
+      if (copy_load && copy_load_index == 3'd7)
+        pending <= 1'b0;
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Read copy
+  // ---------------------------------------------------------------------------
+  // A read's word is captured by its column register at the edge after the
+  // SRAM's, then copied 32 bits a cycle into DATA and the other column, so
+  // that only 32-bit buses cross the tile columns. Once the SRAM has been
+  // read the copy runs to the end through a reset of either domain alone,
+  // which keeps DATA and both column copies equal.
+  always_ff @(posedge clk) begin
+    if (!rst_n && !axi_rst_n) begin
+      capture         <= '0;
+      capture_row     <= 2'd0;
+      copy_column     <= 1'b0;
+      copy_active     <= 1'b0;
+      copy_index      <= 3'd0;
+      copy_load       <= 1'b0;
+      copy_load_index <= 3'd0;
+    end
+    else begin
+      capture <= '0;
+      if (execute && !command_write) begin
+        capture[command_tile[2]] <= 1'b1;
+        capture_row              <= command_tile[1:0];
+        copy_column              <= command_tile[2];
+      end
+
+      if (capture != 2'b00) begin
+        copy_active <= 1'b1;
+        copy_index  <= 3'd0;
+      end
+      else if (copy_active) begin
+        copy_index <= copy_index + 3'd1;
+        if (copy_index == 3'd7)
+          copy_active <= 1'b0;
+      end
+
+      copy_load       <= copy_active;
+      copy_load_index <= copy_index;
+    end
+  end
+
+  assign readout_index = copy_index;
+  assign copied_word   = copy_column ? readout_data[32 +: 32] : readout_data[0 +: 32];
 
   // Read data is kept apart from the reset, because an access in reset ends
   // with SLVERR and the slave returns zero for it.
@@ -273,17 +315,33 @@ module config_access #(
   // No reset, so a pending command keeps its word through any reset. An AXI
   // write lands one cycle after it is accepted, from byte enables decoded at
   // acceptance; the slave holds the write data until the response is taken.
-  logic [255:0] captured_word;
-
-  assign captured_word = command_tile[2] ? bank_data[256 +: 256] : bank_data[0 +: 256];
-
+  // Every change of DATA is passed on to both column registers a cycle later.
+  // The stage registers have no reset either, so that a change that reached
+  // DATA always reaches the columns.
   always_ff @(posedge clk) begin
     for (int word_index = 0; word_index < 8; word_index++) begin
       for (int byte_index = 0; byte_index < 4; byte_index++) begin
-        if (read_capture)
-          data[word_index][byte_index*8 +: 8] <= captured_word[word_index*32 + byte_index*8 +: 8];
+        if (copy_load && copy_load_index == 3'(word_index))
+          data[word_index][byte_index*8 +: 8] <= copied_word[byte_index*8 +: 8];
         else if (data_byte_write[word_index][byte_index])
           data[word_index][byte_index*8 +: 8] <= request_wdata[byte_index*8 +: 8];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_strobe <= 4'h0;
+    stage_index  <= copy_load_index;
+    stage_data   <= copied_word;
+    if (copy_load)
+      stage_strobe <= 4'hF;
+    else begin
+      for (int word_index = 0; word_index < 8; word_index++) begin
+        if (data_byte_write[word_index] != 4'h0) begin
+          stage_strobe <= data_byte_write[word_index];
+          stage_index  <= 3'(word_index);
+          stage_data   <= request_wdata;
+        end
       end
     end
   end

@@ -127,11 +127,15 @@ module keygen_top #(
   logic [TILES-1:0]      command_request;
   logic                  command_write;
   logic [5:0]            command_profile;
-  logic [255:0]          command_data;
   logic [TILES*256-1:0]  read_data;
-  logic [1:0]            read_bank_load;
-  logic [1:0]            read_bank_row;
-  logic [2*256-1:0]      read_bank_data;
+  logic [3:0]            stage_strobe;
+  logic [2:0]            stage_index;
+  logic [31:0]           stage_data;
+  logic [1:0]            capture;
+  logic [1:0]            capture_row;
+  logic [2:0]            readout_index;
+  logic [2*32-1:0]       readout_data;
+  logic [2*256-1:0]      column_word;
 
   logic [6:0]            cfg_addr;
   logic [15:0]           cfg_wdata;
@@ -193,10 +197,13 @@ module keygen_top #(
     .command_request   (command_request),
     .command_write     (command_write),
     .command_profile   (command_profile),
-    .command_data      (command_data),
-    .bank_load         (read_bank_load),
-    .bank_row          (read_bank_row),
-    .bank_data         (read_bank_data),
+    .stage_strobe      (stage_strobe),
+    .stage_index       (stage_index),
+    .stage_data        (stage_data),
+    .capture           (capture),
+    .capture_row       (capture_row),
+    .readout_index     (readout_index),
+    .readout_data      (readout_data),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
     .cfg_write         (cfg_write),
@@ -204,30 +211,41 @@ module keygen_top #(
   );
 
   // ---------------------------------------------------------------------------
-  // Column read banks
+  // Column registers
   // ---------------------------------------------------------------------------
-  // Each SRAM column returns one registered word to config_access, on the
-  // clock of its own tiles
-  read_bank #(
+  // Each SRAM column keeps its own copy of the staging word beside its SRAMs
+  // and captures their reads, on the clock of its own tiles. Only the 32-bit
+  // stage and readout buses run to config_access.
+  column_register #(
     .ROWS (GROUP_A_LIMIT)
-  ) u_west_read_bank (
-    .clk       (clock_a),
-    .scan_en   (scan_en),
-    .load      (read_bank_load[0]),
-    .row       (read_bank_row),
-    .read_data (read_data[0 +: GROUP_A_LIMIT*256]),
-    .bank_data (read_bank_data[0 +: 256])
+  ) u_west_column (
+    .clk           (clock_a),
+    .scan_en       (scan_en),
+    .write_strobe  (stage_strobe),
+    .write_index   (stage_index),
+    .write_data    (stage_data),
+    .capture       (capture[0]),
+    .row           (capture_row),
+    .read_data     (read_data[0 +: GROUP_A_LIMIT*256]),
+    .readout_index (readout_index),
+    .readout_data  (readout_data[0 +: 32]),
+    .word          (column_word[0 +: 256])
   );
 
-  read_bank #(
+  column_register #(
     .ROWS (TILES - GROUP_A_LIMIT)
-  ) u_east_read_bank (
-    .clk       (clock_b),
-    .scan_en   (scan_en),
-    .load      (read_bank_load[1]),
-    .row       (read_bank_row),
-    .read_data (read_data[GROUP_A_LIMIT*256 +: (TILES-GROUP_A_LIMIT)*256]),
-    .bank_data (read_bank_data[256 +: 256])
+  ) u_east_column (
+    .clk           (clock_b),
+    .scan_en       (scan_en),
+    .write_strobe  (stage_strobe),
+    .write_index   (stage_index),
+    .write_data    (stage_data),
+    .capture       (capture[1]),
+    .row           (capture_row),
+    .read_data     (read_data[GROUP_A_LIMIT*256 +: (TILES-GROUP_A_LIMIT)*256]),
+    .readout_index (readout_index),
+    .readout_data  (readout_data[32 +: 32]),
+    .word          (column_word[256 +: 256])
   );
 
   // ---------------------------------------------------------------------------
@@ -284,7 +302,7 @@ module keygen_top #(
       .command_request (command_request[tile]),
       .command_write   (command_write),
       .command_profile (command_profile),
-      .command_data    (command_data),
+      .command_data    (column_word[(tile/GROUP_A_LIMIT)*256 +: 256]),
       .bist_enable     (bist_enable),
       .bist_write      (bist_write),
       .bist_address    (bist_address),

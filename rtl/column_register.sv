@@ -1,0 +1,74 @@
+// ============================================================================
+// column_register.sv : staging copy and read capture of one SRAM column
+// ============================================================================
+
+module column_register #(
+  parameter int ROWS = 4
+) (
+  input  logic                clk,
+  input  logic                scan_en,
+
+  // staging writes and copies, one 32-bit word at a time
+  input  logic [3:0]          write_strobe,
+  input  logic [2:0]          write_index,
+  input  logic [31:0]         write_data,
+
+  // read capture from the column's SRAMs
+  input  logic                capture,
+  input  logic [1:0]          row,
+  input  logic [ROWS*256-1:0] read_data,
+
+  // word readout to config_access
+  input  logic [2:0]          readout_index,
+  output logic [31:0]         readout_data,
+
+  output logic [255:0]        word
+);
+
+  // ---------------------------------------------------------------------------
+  // Row select
+  // ---------------------------------------------------------------------------
+  logic [255:0] selected_word;
+
+  always_comb begin
+    selected_word = '0;
+    for (int index = 0; index < ROWS; index++) begin
+      if (row == 2'(index))
+        selected_word = selected_word | read_data[index*256 +: 256];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Word registers, one clock gate a byte
+  // ---------------------------------------------------------------------------
+  for (genvar word_index = 0; word_index < 8; word_index++) begin : g_word
+    for (genvar byte_index = 0; byte_index < 4; byte_index++) begin : g_byte
+      localparam int LOW = word_index*32 + byte_index*8;
+
+      logic byte_load;
+      logic byte_clock;
+      logic [7:0] byte_data;
+
+      assign byte_load = capture | (write_strobe[byte_index] & (write_index == 3'(word_index)));
+
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (byte_load),
+        .scan_en   (scan_en),
+        .gated_clk (byte_clock)
+      );
+
+      always_ff @(posedge byte_clock)
+        byte_data <= capture ? selected_word[LOW +: 8] : write_data[byte_index*8 +: 8];
+
+      assign word[LOW +: 8] = byte_data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Readout
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk)
+    readout_data <= word[readout_index*32 +: 32];
+
+endmodule
