@@ -57,7 +57,7 @@ TILE_RTL := rtl/keygen_tile.sv   \
 TILE_SDC      := constraints/tile/func.sdc
 TILE_FLOW_SDC := constraints/tile/flow.sdc
 TILE_SDCS     := constraints/tile/func.sdc constraints/tile/shift.sdc constraints/tile/flow.sdc
-TILE_CONFIG   := flow/tile/config.mk flow/tile/cells.mk
+TILE_CONFIG   := flow/tile/config.mk flow/tile/cells.mk flow/common/rows.mk
 
 TILE_SCAN_SWAP   := flow/common/scan_swap.tcl
 TILE_SCAN_STITCH := flow/common/scan_stitch.tcl

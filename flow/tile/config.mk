@@ -6,6 +6,7 @@ TILE_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR   := $(abspath $(TILE_FLOW_DIR)/../..)
 
 include $(TILE_FLOW_DIR)/cells.mk
+include $(PROJECT_DIR)/flow/common/rows.mk
 
 # =============================================================================
 # Design

@@ -4,10 +4,11 @@
 # Every pin stands on an M4 or M6 track at the die edge. From the bottom of
 # the west edge, profile_word takes one M4 track per bit, the track of SRAM
 # pin rd_out of the same bit when the SRAM's lower edge is level with the
-# tile's. The field bus and the other inputs share every second track of M4
-# above that band and of M6 along the whole edge, with clk in the middle and
-# the config, reset and scan pins at the top. Outputs are spread evenly over
-# every second track of M4 and M6 on the east edge, clear of the M6 straps.
+# tile's. The field bus takes the M6 tracks of the whole edge that the top's
+# M6 strap pairs leave free, so that it crosses the SRAM on M6 straight into
+# its pins. The clock, config, reset and scan pins take every second M4
+# track above the profile band. Outputs are spread evenly over every second
+# track of M4 and M6 on the east edge, clear of the M6 straps.
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -104,39 +105,50 @@ foreach name $profile {
   set band_top [expr {max($band_top, $y)}]
 }
 
-# Shared slots above and beside the band
-set top_limit [expr {$die_height - $corner_clearance}]
-set slots [concat \
-  [edge_tracks $block $tech M6 $corner_clearance $top_limit 2] \
-  [edge_tracks $block $tech M4 [expr {$band_top + $band_clearance}] $top_limit 2]]
-set slots [lsort -real -index 0 $slots]
+# Field bus on the M6 tracks between the top's strap pairs. A track is
+# left out if a pin on it would come within 0.2 um of a pair.
+set top_limit  [expr {$die_height - $corner_clearance}]
+set pair_low   -0.2
+set pair_high  [expr {$::env(ROW_M6_STRAP_WIDTH) * 2 + $::env(ROW_M6_STRAP_SPACING) + 0.2}]
+set m6_free {}
+foreach slot [edge_tracks $block $tech M6 $corner_clearance $top_limit 1] {
+  set y [lindex $slot 0]
+  set clear 1
+  for {set strap $::env(ROW_M6_STRAP_OFFSET)} {$strap < $die_height} {set strap [expr {$strap + $::env(ROW_M6_STRAP_PITCH)}]} {
+    if {$y > $strap + $pair_low - 0.016 && $y < $strap + $pair_high + 0.016} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    lappend m6_free $slot
+  }
+}
 
-# Clock in the middle, with a free slot on each side
+set control {}
+set field {}
+foreach name $inputs {
+  if {$name eq "clk" || $name in $profile} {
+    continue
+  }
+  if {[regexp {^(cfg_|rst_n|scan_)} $name]} {
+    lappend control $name
+  } else {
+    lappend field $name
+  }
+}
+foreach name $field slot [spread $m6_free [llength $field]] {
+  put_pin $name $slot $west_x $pin_length
+}
+
+# Clock in the middle of the M4 band, with a free slot on each side, and the
+# config, reset and scan pins at its top end
+set slots  [edge_tracks $block $tech M4 [expr {$band_top + $band_clearance}] $top_limit 2]
 set middle [expr {[llength $slots] / 2}]
 put_pin clk [lindex $slots $middle] $west_x $pin_length
 set slots [lreplace $slots [expr {$middle - 1}] [expr {$middle + 1}]]
 
-# Config, reset and scan pins at the top end
-set control {}
-foreach name $inputs {
-  if {[regexp {^(cfg_|rst_n|scan_)} $name]} {
-    lappend control $name
-  }
-}
 set control_slots [lrange $slots end-[expr {[llength $control] - 1}] end]
 foreach name $control slot $control_slots {
-  put_pin $name $slot $west_x $pin_length
-}
-set slots [lrange $slots 0 end-[llength $control]]
-
-# Field bus over the rest
-set field {}
-foreach name $inputs {
-  if {$name ne "clk" && $name ni $profile && $name ni $control} {
-    lappend field $name
-  }
-}
-foreach name $field slot [spread $slots [llength $field]] {
   put_pin $name $slot $west_x $pin_length
 }
 

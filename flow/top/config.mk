@@ -5,6 +5,8 @@
 TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR  := $(abspath $(TOP_FLOW_DIR)/../..)
 
+include $(PROJECT_DIR)/flow/common/rows.mk
+
 # Views of the tile's final routed database
 TOP_TILE_VIEWS ?= $(PROJECT_DIR)/build/top/views
 

@@ -64,9 +64,10 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 # M5 everywhere the tiles leave free; the tiles cut it over themselves
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 
-# M6 only in the tile rows and the margins, with one pair in the middle of
-# each row channel, so the channels keep their M6 tracks for the field bus
-# and the keys
+# M6 in the margins at 5.4 um and in the tile rows at the shared row pitch,
+# with one pair in the middle of each row channel. The channels keep their
+# M6 tracks for the keys, and the rows theirs for the field bus, which
+# crosses the SRAMs on M6 between the pairs.
 set tile_rows {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "keygen_tile"} {
@@ -77,6 +78,7 @@ foreach inst [$block getInsts] {
 set tile_rows [lsort -unique -real -index 0 $tile_rows]
 
 set m6_straps {}
+set row_straps {}
 set band_start $core_y
 foreach row $tile_rows {
   lassign $row row_bottom row_top
@@ -87,17 +89,18 @@ foreach row $tile_rows {
   } else {
     lappend m6_straps [expr {($band_start + $row_bottom) / 2 - 0.192}]
   }
-  for {set y [expr {$row_bottom + 1.5}]} {$y < $row_top - 0.7} {set y [expr {$y + 5.4}]} {
-    lappend m6_straps $y
+  for {set y [expr {$row_bottom + $::env(ROW_M6_STRAP_OFFSET)}]} {$y < $row_top - 0.7} \
+      {set y [expr {$y + $::env(ROW_M6_STRAP_PITCH)}]} {
+    lappend row_straps $y
   }
   set band_start $row_top
 }
 for {set y [expr {$band_start + 1.5}]} {$y < $die_h - $core_y - 0.7} {set y [expr {$y + 5.4}]} {
   lappend m6_straps $y
 }
-foreach y $m6_straps {
-  add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 \
-    -offset [expr {$y - $core_y}] -number_of_straps 1
+foreach y [concat $m6_straps $row_straps] {
+  add_pdn_stripe -grid top -layer M6 -width $::env(ROW_M6_STRAP_WIDTH) -spacing $::env(ROW_M6_STRAP_SPACING) \
+    -pitch 5.4 -offset [expr {$y - $core_y}] -number_of_straps 1
 }
 
 # M7 over the whole die, tiles included

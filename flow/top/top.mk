@@ -15,7 +15,7 @@ TOP_BUILD := build/top
 TOP_RTL := rtl/keygen_top.sv       \
            rtl/field_ingress.sv    \
            rtl/profile_memory.sv   \
-           rtl/read_bank.sv        \
+           rtl/column_register.sv  \
            rtl/sram_64x256.sv      \
            rtl/config_access.sv    \
            rtl/axi_slave.sv        \
@@ -33,7 +33,7 @@ TOP_SDC      := constraints/top/func.sdc
 TOP_FLOW_SDC := constraints/top/flow.sdc
 TOP_SDCS     := constraints/top/func.sdc constraints/top/shift.sdc \
                 constraints/top/mbist.sdc constraints/top/flow.sdc
-TOP_CONFIG   := flow/top/config.mk
+TOP_CONFIG   := flow/top/config.mk flow/common/rows.mk
 
 # LVT gives the flops and clock buffers, SLVT the late paths. The RVT clock
 # gate and port driver are named by the RTL and the constraints only.
@@ -173,7 +173,7 @@ $(TOP_BUILD)/route.png $(TOP_BUILD)/route_small.png: $(TOP_BUILD)/$(TOP_TOP).def
 .PHONY: check-floorplan-top
 check-floorplan-top: $(TOP_BUILD)/$(TOP_TOP).place.def
 	python3 scripts/check_floorplan.py \
-	  --top-def $(TOP_BUILD)/$(TOP_TOP).place.def --top-config $(TOP_CONFIG) \
+	  --top-def $(TOP_BUILD)/$(TOP_TOP).place.def --top-config flow/top/config.mk \
 	  --tile-def build/tile/keygen_tile.place.def --tile-config flow/tile/config.mk \
 	  --lef $(TOP_TILE_LEF)
 
