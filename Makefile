@@ -173,6 +173,8 @@ clean-tile:
 # =============================================================================
 include tools/tools.mk
 -include tools/top.mk
+include tools/scan_sim.mk
+include tools/netlist_sim.mk
 include tools/ci.mk
 
 # =============================================================================
