@@ -18,6 +18,8 @@ help:
 	@echo "make figures-tile eq-tile check-views-tile   cell figures, equivalence and views of the tile"
 	@echo "make early-tile   constraints and taps of the placed tile"
 	@echo "make check-chains-tile check-chains-top   scan chains of the placed layouts"
+	@echo "make figures-top   cell figures of the routed top"
+	@echo "make checks-bad   each check on a damaged copy of a layout, which must fail"
 	@echo "make clean-tile"
 	@echo "make synth-top floorplan-top place-top cts-top route-top final-top early-top"
 
@@ -167,6 +169,11 @@ clean-tile:
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top early-top
 
 -include flow/top/top.mk
+
+# =============================================================================
+# Checks on damaged layouts
+# =============================================================================
+include flow/common/checks_bad.mk
 
 # =============================================================================
 # Tool commands

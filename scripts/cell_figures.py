@@ -24,6 +24,7 @@ TAP = re.compile(r"^TAPCELL")
 def read_lef(paths):
     sizes = {}
     sites = {}
+    blocks = set()
     for path in paths:
         kind = name = None
         for line in Path(path).read_text().splitlines():
@@ -33,9 +34,11 @@ def read_lef(paths):
             elif name and words[:1] == ["SIZE"]:
                 size = (float(words[1]), float(words[3]))
                 (sizes if kind == "MACRO" else sites)[name] = size
+            elif kind == "MACRO" and words[:2] == ["CLASS", "BLOCK"]:
+                blocks.add(name)
             elif name and words[:2] == ["END", name]:
                 kind = name = None
-    return sizes, sites
+    return sizes, sites, blocks
 
 
 def read_def(path):
@@ -53,7 +56,7 @@ def read_def(path):
 # Figures
 # -----------------------------------------------------------------------------
 def figures(args):
-    sizes, sites = read_lef(args.lef)
+    sizes, sites, blocks = read_lef(args.lef)
     _, rows, components = read_def(args.def_file)
 
     core = 0.0
@@ -65,7 +68,10 @@ def figures(args):
     if missing:
         raise ValueError(f"no LEF size for {', '.join(missing[:5])}")
 
-    logic = [(name, master) for name, master in components if not PHYSICAL.match(master)]
+    # Macros (the tiles and SRAMs at the top) sit off the rows and are no
+    # cells: they are left out of every figure.
+    logic = [(name, master) for name, master in components
+             if not PHYSICAL.match(master) and master not in blocks]
     if not logic:
         raise ValueError(f"{args.def_file}: no logic cells")
 
@@ -73,7 +79,7 @@ def figures(args):
         return sum(sizes[master][0] * sizes[master][1] for _, master in entries)
 
     slvt = [entry for entry in logic if entry[1].endswith(args.slvt_suffix)]
-    hold = [entry for entry in logic if entry[0].startswith(args.hold_prefix)]
+    hold = [entry for entry in logic if entry[0].startswith(tuple(args.hold_prefix))]
     taps = [entry for entry in components if TAP.match(entry[1])]
 
     cell_area = area(logic)
@@ -93,13 +99,14 @@ def figures(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", help="placed or routed DEF")
-    parser.add_argument("--lef", action="append", required=True, help="technology or cell LEF")
+    parser.add_argument("--lef", action="append", required=True, help="technology, cell or macro LEF")
     parser.add_argument("--slvt-suffix", default="_ASAP7_75t_SL")
-    parser.add_argument("--hold-prefix", default="hold", help="instance names of hold buffers")
+    parser.add_argument("--hold-prefix", action="append", help="instance names of hold buffers (default hold)")
     parser.add_argument("--max-slvt-pct", type=float, required=True)
     parser.add_argument("--max-hold-pct", type=float, required=True)
     parser.add_argument("--utilization-pct", type=float, nargs=2, required=True, metavar=("MIN", "MAX"))
     args = parser.parse_args()
+    args.hold_prefix = args.hold_prefix or ["hold"]
 
     try:
         found = figures(args)

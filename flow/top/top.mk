@@ -7,7 +7,7 @@
 .PHONY: help-top
 help-top:
 	@echo "make tile-views-top synth-top floorplan-top bumps-top grid-ir-top place-top cts-top route-top final-top"
-	@echo "make check-floorplan-top check-chains-top early-top clean-top"
+	@echo "make check-floorplan-top check-chains-top figures-top early-top clean-top"
 
 TOP_TOP   := keygen_top
 TOP_BUILD := build/top
@@ -182,6 +182,20 @@ check-floorplan-top: $(TOP_BUILD)/$(TOP_TOP).place.def
 check-chains-top: $(TOP_BUILD)/$(TOP_TOP).place.def $(TOP_SCAN_REPORT) build/tile/keygen_tile.place.def
 	python3 scripts/check_chains.py $< --tile-def build/tile/keygen_tile.place.def \
 	  --tile-lef $(TOP_TILE_LEF) --description $(TOP_SCAN_REPORT)
+
+# Cell figures of the routed top, against the tile's limits. The tiles and
+# SRAMs are macros and stay out of every figure, so utilization is that of
+# the top's own cells in its rows, which are mostly empty: 26% at placement
+# and 30% after the tree. It is held between 25%, below which cells were
+# lost, and the placement density of 40%, which leaves the router its room.
+# Hold buffers are the repair's and the shift mode's pads.
+.PHONY: figures-top
+figures-top: $(TOP_BUILD)/$(TOP_TOP).def
+	python3 scripts/cell_figures.py $< \
+	  $(addprefix --lef ,$(ASAP7_TECH_LEF) $(call asap7_lefs,$(TOP_VT) $(TOP_NAMED_VT)) \
+	    $(ASAP7_LEF)/fakeram7_64x256.lef $(TOP_TILE_LEF)) \
+	  --hold-prefix hold --hold-prefix shift_pad \
+	  --max-slvt-pct 28 --max-hold-pct 7 --utilization-pct 25 40
 
 # Constraints and taps of the placed top
 .PHONY: early-top
