@@ -182,6 +182,7 @@ include tools/tools.mk
 -include tools/top.mk
 include tools/scan_sim.mk
 include tools/netlist_sim.mk
+include tools/flat_timing.mk
 include tools/ci.mk
 
 # =============================================================================
