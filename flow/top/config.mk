@@ -58,14 +58,17 @@ export FASTROUTE_TCL = $(TOP_FLOW_DIR)/fastroute.tcl
 # =============================================================================
 # Floorplan
 # =============================================================================
-# Die of 2W + 122 by 4H + 48.5 um for a tile of W by H, on the site and row
-# grid. The core keeps 10 sites and 2 rows off the die edge. The north margin
-# is 10.5 um for the SRAM access buses and the middle gap 11.5 um for
-# config_access, which keeps the ratio near 1.4. Both stop short of 12 um
-# because the SRAM is a micron lower than the tile and the grids round up.
+# Die of 2W + 125.3 by 4H + 54.2 um for a tile of W by H, on the site and
+# row grid. The core keeps 10 sites and 2 rows off the die edge. The
+# SRAM-to-tile channels are 11.9 um, the row channels 10.9 um, the south
+# margin 11 um, the north margin 10.5 um and the middle gap 11 um, which the
+# tile grid widens by up to 0.7 um. The row
+# channels and the north margin stay a micron narrower because the SRAM is a
+# micron lower than the tile, which widens the space between SRAMs, and the
+# grids round up. Every space stays within 12 um.
 TILE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(TOP_TILE_VIEWS)/keygen_tile.lef 2>/dev/null)
 DIE_SIZE  := $(shell echo $(TILE_SIZE) | awk '{ \
-  w = 2 * $$1 + 122.0; h = 4 * $$2 + 48.5; \
+  w = 2 * $$1 + 125.3; h = 4 * $$2 + 54.2; \
   w = int(w / 0.054 + 0.999) * 0.054; h = int(h / 0.27 + 0.999) * 0.27; \
   printf "%.3f %.3f", w, h }')
 
@@ -130,6 +133,13 @@ export HOLD_SLACK_MARGIN      = 8
 # Setup and hold are repaired again on extracted wires after detailed
 # routing, ahead of the filler cells (post_route.tcl).
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_route.tcl
+
+# The global route still overflows, so it is let through to detailed routing
+# to give a routed database and GDS to sign off, with the detailed router
+# held to 10 passes. Overflow and router violations are listed as misses.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 \
+                                      -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 10
 
 # =============================================================================
 # Final stage

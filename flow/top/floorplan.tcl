@@ -16,10 +16,10 @@ set die   [$block getDieArea]
 # -----------------------------------------------------------------------------
 set west_zone    12.0
 set east_zone    12.0
-set tile_channel 10.0
+set tile_channel 11.9
 set middle_gap   11.5
-set row_channel  10.0
-set south_margin 8.0
+set row_channel  10.9
+set south_margin 11.0
 set keep_out     2.0
 
 # Tiles sit on the lcm of the M1/M3/M5/M7 pitches in x and of the M4/M6

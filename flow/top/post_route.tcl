@@ -12,3 +12,10 @@ source $::env(TOP_SDC_FILE)
 # Hold at both corners with 5 ps in hand, setup at the slow corner
 repair_routed_timing -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+
+# An unclosed route is kept as it stands, so that the layout can still be
+# finished and measured. The flow stops at its own unrouted-net check after
+# this script, and the route rule continues from this database.
+if {![design_is_routed]} {
+  write_db $::env(RESULTS_DIR)/5_2_route-open.odb
+}

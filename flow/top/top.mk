@@ -171,7 +171,7 @@ $(TOP_BUILD)/route.png $(TOP_BUILD)/route_small.png: $(TOP_BUILD)/$(TOP_TOP).def
 # =============================================================================
 # Floorplan targets of both levels, on the placed DEFs and the flow settings
 .PHONY: check-floorplan-top
-check-floorplan-top: $(TOP_BUILD)/$(TOP_TOP).place.def
+check-floorplan-top: $(TOP_BUILD)/$(TOP_TOP).place.def build/tile/keygen_tile.place.def
 	python3 scripts/check_floorplan.py \
 	  --top-def $(TOP_BUILD)/$(TOP_TOP).place.def --top-config flow/top/config.mk \
 	  --tile-def build/tile/keygen_tile.place.def --tile-config flow/tile/config.mk \

@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 }
 
 set sram_width  [[[ord::get_db] findMaster fakeram7_64x256] getWidth]
-set channel     [expr {round(10.0 * $dbu)}]
+set channel     [expr {round(11.9 * $dbu)}]
 set west_sram_x [expr {[$tile_box(0) xMin] - $channel - $sram_width}]
 set west_end    [$tile_box(0) xMax]
 set east_start  [$tile_box(4) xMin]
@@ -46,8 +46,8 @@ set patterns {
                 u_field_ingress.g_bank?0?.* u_field_ingress.g_bank?1?.*}
   middle_zone  {u_field_ingress.g_bank?2?.* u_field_ingress.g_bank?3?.*}
   east_zone    {u_key_egress.*}
-  west_bank    {u_west_read_bank.*}
-  east_bank    {u_east_read_bank.*}
+  west_column  {u_west_column.*}
+  east_column  {u_east_column.*}
   access       {u_config_access.*}
   axi          {u_axi_slave.*}
   south_margin {u_test_controller.* u_mbist_controller.*}
@@ -89,7 +89,6 @@ foreach inst [$block getInsts] {
 # a strip along the east tiles, the die edge left to the output buffers.
 # Margins: a block in each, as tall as its rows.
 set rows_height [expr {[$core yMax] - [$core yMin]}]
-set north_low   [expr {$rows_top + $keep_out}]
 set south_high  [expr {$rows_bottom - $keep_out}]
 
 proc strip_width {area height fill} {
@@ -118,13 +117,17 @@ set width [strip_width $area(east_zone) $rows_height $fill]
 set box(east_zone) [list [expr {$east_end + $keep_out}] [$core yMin] \
   [expr {$east_end + $keep_out + $width}] [$core yMax]]
 
-# Read banks: the lowest rows of the north margin over each SRAM column and
-# its channel, where the column's rd_out buses come up.
-foreach {zone sram_x tile_x} [list west_bank $west_sram_x [$tile_box(0) xMin] \
-                                   east_bank $east_sram_x $east_start] {
-  set width  [expr {$tile_x - $keep_out - $sram_x}]
-  set height [strip_width $area($zone) $width $fill]
-  set box($zone) [list $sram_x $north_low [expr {$sram_x + $width}] [expr {$north_low + $height}]]
+# Column registers: a narrow strip along the pin edge of each SRAM column,
+# as tall as the rows. Each bit's row select takes the read data of all four
+# SRAMs, so the bits spread over the column's height, with the select logic
+# beside them in the rest of the channel. A compact block in the middle of
+# the column left that logic nowhere to go but the row channel east of it,
+# where the west tiles' keys run (global route R07a: 576% at the channel's
+# west end).
+set column_width [expr {round(2.16 * $dbu)}]
+foreach {zone sram_x} [list west_column $west_sram_x east_column $east_sram_x] {
+  set x0 [expr {$sram_x + $sram_width + $keep_out}]
+  set box($zone) [list $x0 $rows_bottom [expr {$x0 + $column_width}] $rows_top]
 }
 
 set height [expr {$south_high - [$core yMin]}]
