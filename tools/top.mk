@@ -135,7 +135,13 @@ $(TOP_BUILD)/stamps/cts:
 	touch $@
 
 $(TOP_BUILD)/stamps/route:
-	$(TOP_FLOW) do-route
+	rm -f $(TOP_RESULTS)/5_2_route-open.odb $(TOP_REPORTS)/route_open.txt
+	if ! $(TOP_FLOW) do-route; then \
+	  test -f $(TOP_RESULTS)/5_2_route-open.odb || exit 1; \
+	  echo "detailed routing left unrouted nets and violations" > $(TOP_REPORTS)/route_open.txt; \
+	  cp $(TOP_RESULTS)/5_2_route-open.odb $(TOP_RESULTS)/5_2_route.odb; \
+	  $(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	fi
 	$(foreach mode,func shift mbist, \
 	  $(call top_timing,$(TOP_RESULTS)/5_route.odb,constraints/top/$(mode).sdc,$(TOP_REPORTS)/route_timing_$(mode).rpt,1,$(ASAP7_DIR)/rcx_patterns.rules);)
 	@grep -E "^(worst slack|tns|corner )" $(TOP_REPORTS)/route_timing_*.rpt
