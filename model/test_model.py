@@ -375,8 +375,13 @@ def test_core_reset_during_read_copy_loads_data():
     for j in range(8):
         assert bench.write(0x20 + 4 * j, 0) == OKAY
     assert bench.write(0x8, (2 << 8) | (9 << 16)) == OKAY
-    while not bench.model.read_flight:
+    for _ in range(400):
+        if bench.model.read_flight or bench.model.copy_wait:
+            break
         bench.cycle()
+    else:
+        raise AssertionError("the read command did not run")
+    assert bench.model.read_flight or bench.model.copy_wait > 3
     for _ in range(3):
         out = bench.cycle(rst_n=0)
         assert out["busy"]
