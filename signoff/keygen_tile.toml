@@ -5,6 +5,12 @@
 include = "signoff/keygen_tile.limits.toml"
 design  = "designs/keygen_tile.json"
 
+# The power run and its mode; the shift mode's drop is run with
+# -D power_run=test=shift -D power_mode=shift
+[vars]
+power_run  = "test=workload"
+power_mode = "func"
+
 # =============================================================================
 # Files
 # =============================================================================
@@ -99,7 +105,8 @@ reason = "reserved bits 255:233 of the profile word, which the tile does not cap
 # Power
 # =============================================================================
 # The tile's activity is that of tile 0 in the top testbench's sustained
-# workload, with random fields and every tile keying.
+# workload, with random fields and every tile keying. The shift drop comes
+# from the chain simulation.
 [power]
-workload = "test=workload"
-mode     = "func"
+workload = "$power_run"
+mode     = "$power_mode"
