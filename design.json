@@ -72,6 +72,7 @@
    "+test=shift",
    "+test=resets",
    "+test=axi",
+   "+test=back_to_back",
    "+test=commands",
    "+test=mbist",
    "+test=ranges",

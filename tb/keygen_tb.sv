@@ -1773,6 +1773,230 @@ module keygen_tb;
   endtask
 
   // ==========================================================================
+  // Run: back to back
+  // ==========================================================================
+
+  typedef struct {
+    logic [15:0] address;
+    logic [31:0] data;
+    logic [3:0]  strobes;
+    int          lag;
+    logic [1:0]  response;
+  } transfer_t;
+
+  // A stream holds its response ready high and raises each valid as soon as
+  // the channel's previous transfer is taken, so every transfer is accepted
+  // at the first edge the slave allows. Address and data carry noise while
+  // their valid is low. A write's lag counts ticks from its data handshake to
+  // its address valid (above 0) or the reverse (below 0); a read's lag delays
+  // its address after the previous one.
+  task automatic write_stream(input transfer_t writes [$]);
+    int next     = 0;
+    int answered = 0;
+    int since    = 0;
+    bit address_sent = 0;
+    bit data_sent    = 0;
+    bit response_seen;
+
+    @(axi_tick);
+    wr_busy      = 1;
+    s_axi_bready = 1'b1;
+    for (int n = 0; n < AXI_LIMIT && answered < writes.size(); n++) begin
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      if (next < writes.size()) begin
+        s_axi_awvalid = !address_sent && (writes[next].lag <= 0 || (data_sent && since >= writes[next].lag));
+        s_axi_wvalid  = !data_sent && (writes[next].lag >= 0 || (address_sent && since >= -writes[next].lag));
+      end
+      s_axi_awaddr = s_axi_awvalid ? writes[next].address : 16'(rand32());
+      s_axi_wdata  = s_axi_wvalid ? writes[next].data : rand32();
+      s_axi_wstrb  = s_axi_wvalid ? writes[next].strobes : 4'(rand32());
+
+      #(SETTLE);
+      response_seen = s_axi_bvalid === 1'b1;
+      if (response_seen) begin
+        if (s_axi_bresp !== writes[answered].response)
+          fail($sformatf("streamed write 0x%04h <- 0x%08h: response %b, expected %b",
+                         writes[answered].address, writes[answered].data, s_axi_bresp, writes[answered].response));
+        answered++;
+      end
+
+      // handshakes at the coming edge
+      since++;
+      if (s_axi_awvalid && s_axi_awready === 1'b1) begin
+        address_sent = 1;
+        since        = 0;
+      end
+      if (s_axi_wvalid && s_axi_wready === 1'b1) begin
+        data_sent = 1;
+        since     = 0;
+      end
+      if (address_sent && data_sent) begin
+        next++;
+        address_sent = 0;
+        data_sent    = 0;
+      end
+      @(axi_tick);
+    end
+
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    s_axi_bready  = 1'b0;
+    wr_busy       = 0;
+    if (answered != writes.size()) fail($sformatf("%0d of %0d streamed writes answered", answered, writes.size()));
+  endtask
+
+  task automatic read_stream(input transfer_t reads [$]);
+    int next     = 0;
+    int answered = 0;
+    int since    = 0;
+    bit data_seen;
+
+    @(axi_tick);
+    rd_busy      = 1;
+    s_axi_rready = 1'b1;
+    for (int n = 0; n < AXI_LIMIT && answered < reads.size(); n++) begin
+      s_axi_arvalid = next < reads.size() && since >= reads[next].lag;
+      s_axi_araddr  = s_axi_arvalid ? reads[next].address : 16'(rand32());
+
+      #(SETTLE);
+      data_seen = s_axi_rvalid === 1'b1;
+      if (data_seen) begin
+        if (s_axi_rresp !== reads[answered].response || s_axi_rdata !== reads[answered].data)
+          fail($sformatf("streamed read 0x%04h: %b 0x%08h, expected %b 0x%08h", reads[answered].address,
+                         s_axi_rresp, s_axi_rdata, reads[answered].response, reads[answered].data));
+        answered++;
+      end
+
+      since++;
+      if (s_axi_arvalid && s_axi_arready === 1'b1) begin
+        next++;
+        since = 0;
+      end
+      @(axi_tick);
+    end
+
+    s_axi_arvalid = 1'b0;
+    s_axi_rready  = 1'b0;
+    rd_busy       = 0;
+    if (answered != reads.size()) fail($sformatf("%0d of %0d streamed reads answered", answered, reads.size()));
+  endtask
+
+  // staging write, model updated
+  function automatic transfer_t data_write(input int j);
+    transfer_t write;
+    write.address  = A_DATA + 16'(4*j);
+    write.data     = rand32();
+    write.strobes  = 4'(rand32());
+    write.lag      = below(9) - 4;
+    write.response = OKAY;
+    for (int b = 0; b < 4; b++) if (write.strobes[b]) staging[j][8*b +: 8] = write.data[8*b +: 8];
+    return write;
+  endfunction
+
+  function automatic transfer_t tcfg_transfer(input int t, input int a, input logic [31:0] data,
+                                              input logic [1:0] response = OKAY);
+    transfer_t transfer;
+    transfer.address  = tcfg_address(t, a);
+    transfer.data     = data;
+    transfer.strobes  = 4'hF;
+    transfer.lag      = below(9) - 4;
+    transfer.response = response;
+    return transfer;
+  endfunction
+
+  function automatic transfer_t register_read(input logic [15:0] address, input logic [31:0] data);
+    transfer_t read;
+    read.address  = address;
+    read.data     = data;
+    read.strobes  = 4'h0;
+    read.lag      = (below(3) == 0) ? below(4) : 0;
+    read.response = OKAY;
+    return read;
+  endfunction
+
+  task automatic test_back_to_back();
+    transfer_t writes [$];
+    transfer_t reads [$];
+    int        t = below(TILES);
+    int        a;
+    int        registers [$];
+
+    for (int j = 0; j < 8; j++) begin
+      staging[j] = rand32();
+      reg_write(A_DATA + 16'(4*j), staging[j]);
+      staging_known[j] = 1;
+    end
+
+    // writes alone, then every value read back to back
+    for (int n = 0; n < 24; n++) begin
+      if (n % 3 != 2) writes.push_back(data_write(below(8)));
+      else begin
+        a = below(72);
+        writes.push_back(tcfg_transfer(t, a, rand32()));
+        cfg[t] = tcfg_update(cfg[t], a, writes[$].data);
+        registers.push_back(a);
+      end
+    end
+    write_stream(writes);
+    for (int j = 0; j < 8; j++) reads.push_back(register_read(A_DATA + 16'(4*j), staging[j]));
+    foreach (registers[n]) reads.push_back(register_read(tcfg_address(t, registers[n]), tcfg_value(cfg[t], registers[n])));
+    read_stream(reads);
+
+    // writes and reads together on separate registers
+    writes.delete();
+    reads.delete();
+    registers.delete();
+    for (int n = 0; n < 24; n++) begin
+      if (n % 2 == 0) writes.push_back(data_write(below(4)));
+      else begin
+        a = 16*below(2) + below(15);
+        writes.push_back(tcfg_transfer(t, a, rand32()));
+        cfg[t] = tcfg_update(cfg[t], a, writes[$].data);
+        registers.push_back(a);
+      end
+      case (n % 3)
+        0: reads.push_back(register_read(A_DATA + 16'(4*(4 + below(4))), 32'h0));
+        1: reads.push_back(register_read(A_ID, ID_VALUE));
+        default: begin
+          a = 32 + below(32);
+          reads.push_back(register_read(tcfg_address(t, a), tcfg_value(cfg[t], a)));
+        end
+      endcase
+      if (reads[$].address[15:5] == 11'h001) reads[$].data = staging[reads[$].address[4:2]];
+    end
+    fork
+      write_stream(writes);
+      read_stream(reads);
+    join
+    for (int j = 0; j < 4; j++) reg_check(A_DATA + 16'(4*j), staging[j]);
+    foreach (registers[n]) tcfg_check(t, registers[n]);
+
+    // the same on the shift clock, which both sides of the handshake share
+    set_mode(1, 0, 0);
+    writes.delete();
+    reads.delete();
+    for (int n = 0; n < 16; n++) begin
+      if (n % 4 != 3) writes.push_back(data_write(below(4)));
+      else writes.push_back(tcfg_transfer(t, below(64), rand32(), SLVERR));
+      if (n % 2 == 0) reads.push_back(register_read(A_DATA + 16'(4*(4 + below(4))), 32'h0));
+      else reads.push_back(register_read(A_ID, ID_VALUE));
+      if (reads[$].address[15:5] == 11'h001) reads[$].data = staging[reads[$].address[4:2]];
+    end
+    fork
+      write_stream(writes);
+      read_stream(reads);
+    join
+    reads.delete();
+    for (int j = 0; j < 8; j++) reads.push_back(register_read(A_DATA + 16'(4*j), staging[j]));
+    read_stream(reads);
+
+    // staging words kept through the resets of the mode change
+    set_mode(0, 0, 0);
+    for (int j = 0; j < 8; j++) reg_check(A_DATA + 16'(4*j), staging[j]);
+  endtask
+
+  // ==========================================================================
   // Run: mbist
   // ==========================================================================
 
@@ -1961,7 +2185,7 @@ module keygen_tb;
     byte unsigned depths [TILES][8] = '{
       '{  8,  16,  24,  32,   32,  64,  96, 128},
       '{ 40,  40, 100, 200,    0,   0,   0,   0},
-      '{ 16,   8,  48,  80,  128, 128, 128, 128},
+      '{ 16,   8,  48, 112,  128, 128, 128, 128},
       '{  1,   2,   3,   4,  255, 255, 255, 255},
       '{ 33,  65,  97, 129,   31,  63,  95, 127},
       '{  0,  32,  64,  96,   10,  20,  30, 200},
@@ -1971,6 +2195,12 @@ module keygen_tb;
     logic [255:0] word;
     int           fixed_lengths [5] = '{0, 1, 128, 129, 255};
     byte unsigned short_depths [8] = '{8, 20, 10, 40, 8, 20, 10, 40};
+    // every level at 64 and 128 bits
+    byte unsigned long_depths [4][4] = '{
+      '{ 64,  64,  64, 128},
+      '{  0,  64, 128, 128},
+      '{128,   0, 128,   0},
+      '{  0, 128,   0, 128}};
     int           lengths [$];
     int           profiles [$];
 
@@ -2022,6 +2252,27 @@ module keygen_tb;
     end
     run_traffic(1, 400);
     quiet_pipeline();
+
+    // levels longer than 32 bits
+    pool = profiles[0:1];
+    for (int t = 0; t < TILES; t++) begin
+      foreach (pool[n]) begin
+        word = rand256();
+        word[211:192] = '0;
+        word[232:230] = 3'b111;
+        for (int h = 0; h < 2; h++) word = set_prefix(word, h, 1'b1, 128);
+        sram_write(t, pool[n], word);
+      end
+    end
+    foreach (long_depths[r]) begin
+      for (int t = 0; t < TILES; t++) begin
+        c = cfg[t];
+        for (int i = 0; i < 8; i++) c.depth[i] = long_depths[r][i % 4];
+        load_config(t, c);
+      end
+      run_traffic(1, 40);
+      quiet_pipeline();
+    end
   endtask
 
   // ==========================================================================
@@ -2150,6 +2401,7 @@ module keygen_tb;
       "resets":   test_resets();
       "commands": test_commands();
       "axi":      test_axi();
+      "back_to_back": test_back_to_back();
       "mbist":    test_mbist();
       "ranges":   test_ranges();
       "splitter": test_splitter();
