@@ -202,15 +202,18 @@ ci-model:
 	python3 model/make_vectors.py --check
 
 ci-function:
-	signoff run signoff/keygen_top.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/keygen_top.function
+	signoff run signoff/keygen_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/keygen_top.function
 	signoff run signoff/keygen_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/keygen_tile.function
 
-ci-flow: final-tile eq-tile cts-top
+ci-flow: final-tile eq-tile route-top
 
-ci-checks: ci-flow early-tile early-top check-floorplan-top check-chains-tile check-chains-top
+ci-checks: ci-flow early-tile early-top check-floorplan-top check-chains-tile check-chains-top \
+           figures-tile checks-bad scan-sim-tile scan-sim-bad
 	signoff run signoff/keygen_tile.toml --only placement,macros,grid,routing -j $(THREADS) --out $(CI_OUT)/keygen_tile.layout
 	python3 scripts/check_flow_slack.py signoff/pending \
-	  tile:route:build/tile/reports/route_timing.rpt \
-	  top:cts-func:build/top/reports/cts_timing_func.rpt \
-	  top:cts-shift:build/top/reports/cts_timing_shift.rpt \
-	  top:cts-mbist:build/top/reports/cts_timing_mbist.rpt
+	  tile:timing:build/tile/reports/route_timing.rpt \
+	  tile:route:build/tile/flow/logs/asap7/keygen_tile/base/5_2_route.log \
+	  top:route:build/top/flow/logs/asap7/keygen_top/base/5_2_route.log \
+	  top:route-func:build/top/reports/route_timing_func.rpt \
+	  top:route-shift:build/top/reports/route_timing_shift.rpt \
+	  top:route-mbist:build/top/reports/route_timing_mbist.rpt

@@ -2,9 +2,12 @@
 # =============================================================================
 # check_flow_slack.py : flow slack against the list of open items
 # =============================================================================
-"""Fails when a flow timing report shows negative setup or hold slack that
+"""Fails when a flow timing report shows negative setup or hold slack, or a
+detailed-route log ends with router violations or unrouted nets, that
 signoff/pending does not list. A row for a miss reads
     flow/LEVEL/STAGE/setup  reason in three words or more
+and for a route flow/LEVEL/route/drc or flow/LEVEL/route/open. A stage
+named route takes the detailed router's log instead of a timing report.
 A listed figure that meets is printed as a note, since a level that is not
 closed yet moves by some picoseconds between builds."""
 
@@ -35,6 +38,17 @@ def slacks(report):
     return found
 
 
+def route_figures(log):
+    text = log.read_text()
+    counts = re.findall(r"Number of violations = (\d+)", text)
+    if not counts:
+        raise ValueError(f"{log}: no router violation count")
+    return {
+        "drc": int(counts[-1]),
+        "open": 1 if re.search(r"Design has unrouted nets", text) else 0,
+    }
+
+
 def main(arguments):
     if len(arguments) < 2:
         print("usage: check_flow_slack.py PENDING LEVEL:STAGE:REPORT ...")
@@ -49,10 +63,24 @@ def main(arguments):
             failed = True
             continue
         try:
-            found = slacks(report)
+            found = route_figures(report) if stage == "route" else slacks(report)
         except ValueError as error:
             print(f"FAIL {level} {stage}: {error}")
             failed = True
+            continue
+        if stage == "route":
+            for check, count in found.items():
+                key = f"flow/{level}/route/{check}"
+                if count == 0:
+                    print(f"PASS {key} 0")
+                    if key in rows:
+                        print(f"note: {key} is listed in signoff/pending but met in this build")
+                elif key in rows:
+                    used.add(key)
+                    print(f"OPEN {key} {count} [{rows[key]}]")
+                else:
+                    print(f"FAIL {key} {count}, not listed in signoff/pending")
+                    failed = True
             continue
         for check, slack in found.items():
             key = f"flow/{level}/{stage}/{check}"
