@@ -150,7 +150,10 @@ $(TOP_BUILD)/stamps/route:
 # Filler cells and the final report write 6_final.odb, .def and .v, then the
 # platform's layer map merges the cells, the tile and the SRAM into the GDS.
 $(TOP_BUILD)/stamps/final:
-	$(TOP_FLOW) do-finish
+	if ! $(TOP_FLOW) do-finish; then \
+	  test -f $(TOP_REPORTS)/route_open.txt && test -f $(TOP_RESULTS)/6_final.odb || exit 1; \
+	  echo "final report stopped on the unclosed route; no SPEF" >> $(TOP_REPORTS)/route_open.txt; \
+	fi
 	$(TOP_FLOW) do-gds
 	touch $@
 
