@@ -357,6 +357,8 @@ correct.
                                                 word is unchanged. If the reset takes effect at the edge on which
                                                 the command runs, the word is written whole or not at all, and
                                                 ABORTED can be either value.
+   core reset and a read command whose SRAM     The word is still loaded into DATA 0 to DATA 7, BUSY stays 1
+   read has run                                 until it is, and ABORTED is set.
    core reset and a command already done        The result stands. ABORTED is unchanged.
    AXI reset and a pending command              The command stays pending, runs and completes. BUSY and the
                                                 DATA write protection stay until it does.
