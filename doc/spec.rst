@@ -52,7 +52,7 @@ Table 1 lists the units with their planned size.
    tile   pipeline                    input, crossbar, encode and output registers        1,700 flops
    top    ``field_ingress``           west port registers and distribution registers      2,600 flops
    top    ``profile_memory`` (8)      SRAM wrapper, access mux, BIST compare              8 x 600 cells
-   top    ``read_bank`` (2)           read register of one SRAM column, 4:1 row select    2 x 256 flops
+   top    ``column_register`` (2)     staging copy and read capture of one SRAM column    2 x 256 flops
    top    ``config_access``           indirect SRAM access, tile config bus               2,000 cells
    top    ``axi_slave``               AXI4-Lite slave and address decode                  3,000 cells
    top    ``mbist_controller``        March C- over the SRAMs in parallel                 800 cells
@@ -252,10 +252,16 @@ all eight SRAMs in the next cycle and the traffic has no backpressure. A word
 is written whole. A header that is captured in R1 before that cycle reads the
 old word, and one captured after it reads the new word. With a header in
 every cycle the command waits without bound and the status shows it busy.
-A read command's word is taken into the read bank of the tile's SRAM column
-at the edge after the SRAM read and into the staging registers at the next
-edge, and BUSY clears once the staging registers hold it. Each column thus
-returns one 256-bit bus to ``config_access``, not four.
+Each SRAM column has its own copy of the staging word in a column register
+beside its SRAMs, which drives their write data. ``config_access`` passes
+every staging write on to both column registers a cycle later, 32 bits at a
+time. A read command's word is captured by the column register of the
+tile's column at the edge after the SRAM read and is then copied 32 bits a
+cycle into the staging registers and the other column, so only 32-bit buses
+cross the tile columns. BUSY clears once all eight words are copied, ten
+edges after the SRAM read. Once the SRAM has been read, the copy runs to its
+end through a reset of either domain alone, so the staging registers and
+both column copies stay equal.
 The line rate (1.34 Gpps at 1.4 GHz) leaves at least 4% of cycles free.
 
 Staging writes are refused while a command is pending, and the staging
@@ -307,8 +313,8 @@ wrappers select ``clk`` or a shift phase under ``test_mode``, and a third
 gives the AXI registers ``shift_a`` in test mode.
 
 Group A (``shift_a``) contains tiles 0 to 3, their SRAMs, R1, the west R2
-banks, the west read bank and ``config_access``. Group B (``shift_b``)
-contains tiles 4 to 7, their SRAMs, the east R2 banks, the east read bank,
+banks, the west column register and ``config_access``. Group B (``shift_b``)
+contains tiles 4 to 7, their SRAMs, the east R2 banks, the east column register,
 ``key_egress`` and ``mbist_controller``. The egress registers of the tiles named by the top parameter ``EGRESS_GROUP_A`` (tiles 0 and 1 by
 default) run on group A instead, which brings the two groups' top flop counts
 within 5% (2,950 and 2,966 flops at eight tiles, counting the AXI registers
@@ -470,20 +476,23 @@ for a tile of width W.
    =====================  ============  ===============================================
    west zone              12            R1, R2 banks of the west tiles
    west SRAM column       33.25         SRAMs of tiles 0 to 3
-   channel                10
+   channel                11.9          column register of tiles 0 to 3
    west tiles             W             tiles 0 to 3
-   gap                    11.5          R2 banks of the east tiles, ``config_access``, AXI slave
+   gap                    11            R2 banks of the east tiles, ``config_access``, AXI slave
    east SRAM column       33.25         SRAMs of tiles 4 to 7
-   channel                10
+   channel                11.9          column register of tiles 4 to 7
    east tiles             W             tiles 4 to 7
    east zone              12            ``key_egress``
    =====================  ============  ===============================================
 
 The gap, the east SRAM column and its channel form the middle zone. Rows
-have 10 um channels between them, with a 10.5 um margin north and an 8 um
-margin south. The SRAM is 1 um lower than the tile and the outline is rounded
-up to whole rows, so the SRAM's free distance to the north edge is the widest
-channel, 12.0 um, and none is wider. Register fences hold the top's registers
+have 10.9 um channels between them, with a 10.5 um margin north and an 11 um
+margin south. The SRAM is 1 um lower than the tile, so the space between two
+SRAMs of a column is 11.9 um. The tiles sit on a 0.576 um grid and the
+outline is rounded up to whole rows and sites, which widens the gap by up to
+0.7 um. The widest space is 11.95 um (run record R07), and none is wider
+than 12 um. The channels were 10 um and the south margin 8 um until run
+record R07, which widened them for the global route. Register fences hold the top's registers
 in their zones, as listed in Table 10. The row channels carry no placement
 blockage, so that the repair buffers of the long buses spread over all five
 channels of a column and do not crowd the margins.
@@ -496,20 +505,20 @@ channels of a column and do not crowd the margins.
    west zone          strip along the west SRAM column                R1, R2 banks of the west tiles
    middle zone        the gap, below the AXI slave                    R2 banks of the east tiles
    east zone          strip along the east tiles                      ``key_egress``
-   west read bank     north margin, over the west SRAM column         read bank of tiles 0 to 3
-   east read bank     north margin, over the east SRAM column         read bank of tiles 4 to 7
+   west column        strip along the west SRAM column's pin edge     column register of tiles 0 to 3
+   east column        strip along the east SRAM column's pin edge     column register of tiles 4 to 7
    config access      top of the gap, beside tile 0                   ``config_access`` with its staging
                                                                       registers
    AXI                the gap, below ``config_access``                AXI slave
    south margin       centred between the SRAM columns' pin edges     test and BIST controllers
    =================  ==============================================  ========================================
 
-Each column's rd_out buses thus rise to a read bank at the north end of the
-column, and ``config_access`` stands between the two columns at the north end
-of the middle zone. The east column's read and write buses need no long
-horizontal run, and only the west column's read bus and the write bus
-(512 bits) run along the north margin. ``config_access`` and the AXI slave
-sit in the gap rather than in the margin, which those buses nearly fill.
+Each column register stands in a 2.16 um strip as tall as the rows, next to
+its SRAMs' pins, with its row select in the rest of the channel. Each bit
+takes the read data of four SRAMs and drives their write data, so the bits
+spread over the column's height and only 32-bit buses run to
+``config_access``, which stands between the two columns at the north end of
+the middle zone with the AXI slave below it.
 
 Each SRAM (33.25 x 46.8 um, pins on its left edge on M4) stands beside its
 own tile's west edge, mirrored (MY) so that its pins face the tile, with its
@@ -531,8 +540,9 @@ and east edges, where its pins stand.
 12.2 Die and tile size
 ----------------------
 
-The zones give a die of width 2W + 122 um and height 4H + 48.5 um for a tile
-of W by H. The tile area is its cell area at the starting utilization of 62%.
+The zones gave a die of width 2W + 122 um and height 4H + 48.5 um for a tile
+of W by H when the tile was sized, and the tile's size follows from that
+outline. The tile area is its cell area at the starting utilization of 62%.
 The outline ratio of 1.4 gives
 
    2W + 122 = 1.4 (4H + 48.5), so W = 2.8H - 27.05
@@ -550,10 +560,11 @@ stay above it. The floorplan applies these to the tile's core, which is the
 tile less 0.54 um on each side, counts each flop at the size of the scan flop
 that replaces it, and rounds the tile up to whole rows (0.27 um) and sites
 (0.054 um). The die is rounded up in the same way. Table 11 gives the outline
-derived from the first synthesis and placement (run record R01), with the
-die as re-derived in run record R05. RTL freeze is not declared yet.
+derived from the first synthesis and placement (run record R01). The die
+grew to 2W + 125.3 by 4H + 54.2 um in run record R07 with the tile
+unchanged, which gives the last two rows.
 
-.. table:: Table 11. Tile and die outline, runs R01 and R05
+.. table:: Table 11. Tile and die outline, runs R01 and R07
 
    ================================  ==========================================  ==================
    quantity                          derivation                                  value
@@ -567,7 +578,17 @@ die as re-derived in run record R05. RTL freeze is not declared yet.
    die height                        4H + 48.5, whole rows                       239.760 um
    die area                                                                      0.0805 mm2
    die ratio                         width / height                              1.40
+   die width, R07                    2W + 125.3, whole sites                     338.958 um
+   die height, R07                   4H + 54.2, whole rows                       245.430 um
    ================================  ==========================================  ==================
+
+The die of R07 is 83,190 um2 (0.0832 mm2), with a ratio of 1.38.
+
+The RTL is frozen at commit 5fb7ef1, the last commit that changed it, with
+this outline: a tile of 106.812 x 47.790 um (5,105 um2) at the starting
+utilization of 62%, and a die of 338.958 x 245.430 um (83,190 um2). After
+freeze an RTL change needs a reason from a report, a review finding or a
+failing test.
 
 Table 12 gives the instance counts of the same run. Placed counts include the
 taps, port buffers, repair buffers and scan flops, and leave out fill.
