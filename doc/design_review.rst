@@ -5,10 +5,9 @@ Match-Key Generator Design Review
 1 Findings on the plan
 ======================
 
-The Match-Key Generator Architecture was read against the requirements by
-reviewers who had no part in it. They worked concrete cases through it and
-reported the faults that they could show. The plan was then changed as
-stated below. Severity is B (blocks sign-off), F (breaks function) or M
+The Match-Key Generator Architecture was read against the requirements,
+with concrete cases worked through it, and the faults that those cases show
+are listed here. The plan was then changed as stated below. Severity is B (blocks sign-off), F (breaks function) or M
 (costs margin). A row stays open until its test or run has been made, and the
 status gives what has been run so far.
 
@@ -42,7 +41,9 @@ it.
        budgeted per level.
      - hold-buffer area check at each level, func and mbist hold at SS and FF
        in sign-off
-     - SRAM clock lead 43 to 62 ps at SS after the top tree (R04); top hold buffers 9.7% against 7%, miss
+     - miss: SRAM clock lead 53 to 62 ps at SS after the top tree (R07);
+       top hold buffers 14.62% of cell area against 7%, mostly on port
+       registers and key outputs (R07); tile 4.53%
    * - DR-3
      - One bump per 5,000 um2 per rail at 2.1 W/mm2 gives about 3.7% drop
        against a 1.8% share for the top.
@@ -51,8 +52,10 @@ it.
        straps and feed points under each pad.
      - grid-only drop run, sign-off IR in func (activity of +test=workload)
        and shift at both levels
-     - grid-only drop run passed at 2.47% against 2.5%; sign-off IR not run
-       yet
+     - miss: tile sign-off drop 0.21% in func and 0.026% in shift against
+       0.4%; top 2.78% on VDD and 2.38% on VSS in func against 2.0%, worst
+       at the clock buffers of the middle gap's north end, shift 0.82%; the
+       grid-only run on the wider die gives 2.98% against 2.5% (R07)
    * - DR-4
      - West-column keys placed only at the channel rows need 1,056 pins on
        46 um of edge, and the tile west edge loses M6 slots under the straps.
@@ -61,8 +64,9 @@ it.
        westmost 5 um. Explicit pin spacing.
      - floorplan check (pin sides and spacing), top placement (global route
        overflow in the east zone)
-     - pins placed, floorplan check passes; global route not run at the top
-       yet
+     - miss: floorplan check passes, but the top's global route is 15.1%
+       over capacity and its detailed route does not close (84,205 router
+       violations, R07)
    * - DR-5
      - ``test_clk`` undefined in func and mbist leaves the phase divider and
        the scan-out flops unconstrained, with 40 crossings from the lockup
@@ -72,7 +76,8 @@ it.
        ``test_mode``.
      - early sign-off run, unconstrained endpoints and crossings in func and
        mbist at sign-off
-     - early sign-off run on the placed and tree-stage top: constrained and exceptions pass in func, shift and mbist; whole sign-off not run
+     - whole sign-off of the routed top (R07): constrained, exceptions and
+       crossings pass in func, shift and mbist
    * - DR-6
      - SRAMs on ``clk`` in shift take 2,112 inputs from shift-clocked flops,
        and random scan data writes them.
@@ -81,7 +86,9 @@ it.
        held low by ``test_mode``. Shift mode has only the test clocks.
      - shift-mode slack and crossings at sign-off, +test=shift (SRAM words
        survive a shift)
-     - +test=shift passes (words survive a shift, also with mbist_mode high); shift timing at sign-off not run on a routed top
+     - +test=shift passes; shift setup passes at sign-off on the unclosed top
+       route (R07), shift hold misses by 12.9 ps at FF on scan-in paths,
+       listed
    * - DR-7
      - In mbist R1 holds no header, so a command hits an SRAM under test.
        After shift the AXI registers hold scan data.
@@ -114,7 +121,8 @@ it.
      - F
      - ``scan_en`` enters the tile unregistered.
      - scan shift simulation on the final netlist
-     - open
+     - pass: 40 of 40 chains shift through the final top and tile netlists
+       (R07)
    * - DR-11
      - A thermometer range code is not a prefix code (intervals 4 to 7 are
        not one entry).
@@ -129,15 +137,16 @@ it.
      - M
      - Chain map redone with top-only chains when ``TILES`` changes.
      - chain-balance check
-     - scripts redo the chain map for 5 to 7 tiles; at 6 tiles the balance
-       misses 5% (5.49%) on a trial netlist, listed
+     - pass at 8 tiles: 40 chains of 692 to 694, spread 0.29% (R07); at 6
+       tiles the balance misses 5% (5.49%) on a trial netlist, listed
    * - DR-13
      - Slot select, compare, encode and replace take about 750 ps at SS in
        RVT against 714 ps.
      - M
      - LVT primary threshold, SLVT within 28%.
      - tile placement (slow-corner timing), SLVT share check
-     - tile routed, sign-off setup +22.5 ps at SS (R02); SLVT 6.7% at placement
+     - pass at the tile: sign-off setup +21.7 ps at SS, SLVT 8.6% (R07);
+       top SLVT 5.6%
 
 2 Second reading
 ================
@@ -164,7 +173,8 @@ Table 2 lists them.
        specification, section 9).
      - +test=resets (each reset alone, mid-traffic, access in the first
        cycle after), clock-domain crossing check at sign-off
-     - +test=resets passes on the RTL; crossing check passed on the tree-stage top (R04); not run on a routed top
+     - +test=resets passes on the RTL; crossing check passes at sign-off on
+       the routed top (R07)
    * - DR-15
      - ``test_rst_n`` release is untimed, so the first ``test_clk`` edge can
        be a B edge and the A and B phases swap.
@@ -173,7 +183,8 @@ Table 2 lists them.
        ``test_clk`` in shift (specification, section 9.2).
      - +test=shift, scan shift simulation on the final netlist, shift-mode
        timing at sign-off
-     - constrained in shift (0.5 ns at the pin); the limits give no budget, listed; shift simulation on a netlist not run
+     - constrained in shift (0.5 ns at the pin); the limits give no budget,
+       listed; the shift simulation on the final netlists passes (R07)
    * - DR-16
      - No limit on the skew between the ``clk`` and ``axi_clk`` pins, so the
        paths between them are not bounded.
@@ -182,7 +193,9 @@ Table 2 lists them.
        integration notes (section 2) and added as clock uncertainty in the
        constraints.
      - early sign-off run, func and mbist timing at sign-off
-     - in the constraints as 20 ps of extra uncertainty; early sign-off run passes; routed timing not run
+     - in the constraints as 20 ps of extra uncertainty; func and mbist
+       timing at sign-off on the unclosed route miss setup (-79.6 and -80.1
+       ps), listed (R07)
    * - DR-17
      - A waiting command has no rule for a second command or for an AXI
        reset.
@@ -236,5 +249,18 @@ Table 3 lists the findings that came from building the layout.
        the north end of their columns, north margin 10.5 um, gap 11.5 um,
        open row channels, 10% track reserve on M5 to M7, placement density
        0.40.
-     - R05, +test=commands
-     - open: bench passes, global route still 22.7% over
+     - R05, R07, +test=commands
+     - open: replaced by the column registers of DR-21; bench passes
+   * - DR-21
+     - The read banks still sent each column's write bus and one read bus
+       through the north margin, and the top's global route stayed 22.7%
+       over capacity.
+     - B
+     - A column register beside each SRAM column holds the staging copy and
+       the read capture, and only 32-bit buses run to ``config_access``. A
+       read lasts eight more cycles. The channels widen toward 12 um and the
+       column registers stand in strips along the SRAM pins.
+     - R07, +test=commands, +test=resets, model test of a core reset during
+       a read copy
+     - miss: bench and model pass; global route 15.1% over and the detailed
+       route does not close (84,205 violations), listed

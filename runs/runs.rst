@@ -11,18 +11,25 @@ the level, macros left out.
 
 .. table:: Runs
 
-   ====  ======  ===================  ========  ===========  =========  ========  ====  ========  =========================
-   Run   Level   Stage reached        WNS       TNS          Hold       Overflow  DRC   Area um2  Record
-   ====  ======  ===================  ========  ===========  =========  ========  ====  ========  =========================
-   R01   both    synthesis            met       0            n/a        n/a       n/a   2,850     ``r01-first-synthesis``
-                                      (est.)                                            (tile)
-   R02   tile    placement            -22.7     -161.5       +10.2      0.2% of   n/a   3,280     ``r02-tile-routed``
-                                                                         edges
-   R02   tile    route (sign-off)     +22.5     0            +9.9       0         0     3,450     ``r02-tile-routed``
-   R03   top     placement, zones     -612      -101,700     n/a        n/a       n/a   n/a       ``r03-top-placed``
-   R03   top     placement, final     +16.5     0            +1.6       n/a       n/a   5,642     ``r03-top-placed``
-   R03   top     placement, stitched  +14.3     0            n/a        n/a       n/a   5,642     ``r03-top-placed``
-   R04   top     clock tree           -108.3    -2,366       -53.4      36%       n/a   6,334     ``r04-top-clock-tree``
-   R05   top     global route         +9.5      0            -71        22.7%     n/a   n/a       ``r05-top-route-congestion``
-   R06   tile    sign-off PASS        +22.5     0            +9.9       0         0     3,495     ``r06-tile-signoff``
-   ====  ======  ===================  ========  ===========  =========  ========  ====  ========  =========================
+   ===  =====  ===================  ======  ========  =====  ========  ======  ========  ============================
+   Run  Level  Stage reached        WNS     TNS       Hold   Overflow  DRC     Area um2  Record
+   ===  =====  ===================  ======  ========  =====  ========  ======  ========  ============================
+   R01  both   synthesis            met     0         n/a    n/a       n/a     2,850     ``r01-first-synthesis``
+                                    (est.)                                     (tile)
+   R02  tile   placement            -22.7   -161.5    +10.2  0.2% of   n/a     3,280     ``r02-tile-routed``
+                                                             edges
+   R02  tile   route (sign-off)     +22.5   0         +9.9   0         0       3,450     ``r02-tile-routed``
+   R03  top    placement, zones     -612    -101,700  n/a    n/a       n/a     n/a       ``r03-top-placed``
+   R03  top    placement, final     +16.5   0         +1.6   n/a       n/a     5,642     ``r03-top-placed``
+   R03  top    placement, stitched  +14.3   0         n/a    n/a       n/a     5,642     ``r03-top-placed``
+   R04  top    clock tree           -108.3  -2,366    -53.4  36%       n/a     6,334     ``r04-top-clock-tree``
+   R05  top    global route         +9.5    0         -71    22.7%     n/a     n/a       ``r05-top-route-congestion``
+   R06  tile   sign-off PASS        +22.5   0         +9.9   0         0       3,495     ``r06-tile-signoff``
+   R07  tile   sign-off PASS        +21.7   0         +9.3   0         0       3,486     ``r07-first-full-pass``
+   R07  top    global route a       n/a     n/a       n/a    21%       n/a     n/a       ``r07-first-full-pass``
+   R07  top    global route c       n/a     n/a       n/a    17%       n/a     n/a       ``r07-first-full-pass``
+   R07  top    route, unclosed      -81.0   n/a       -34.9  15.1%     84,205  6,287     ``r07-first-full-pass``
+               (flow)
+   R07  top    sign-off FAIL        -79.6   n/a       -10.9  15.1%     285     6,287     ``r07-first-full-pass``
+                                                                       shorts
+   ===  =====  ===================  ======  ========  =====  ========  ======  ========  ============================

@@ -8,36 +8,49 @@ hardened key-builder tiles, each with its own 64 x 256 profile SRAM, sit under
 one top with an AXI4-Lite slave, memory BIST and a staggered-phase scan
 controller. It is built in ASAP7 for 1.4 GHz at SS (0.63 V, 100 C).
 
-![Placed top: eight tiles in two columns, each SRAM mirrored beside its tile](runs/images/keygen_top_placed.png)
+![Routed top: eight tiles in two columns, each SRAM mirrored beside its tile](runs/images/keygen_top_routed.png)
 
-The picture is the placed top of run R05 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the placed DEF.
+The picture is the routed top of run R07 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS on its final
-layout (run R06). The top is placed and has its clock tree, but its global
-route still overflows, so no routed top, GDS or whole sign-off run of the top
-exists yet. Open items are listed in `signoff/pending` and below.
+layout (run R07). The top has a final database, DEF and GDS, but its
+detailed route does not close (84,205 router violations and two open nets
+when the router stops), so its sign-off fails. Every miss is listed in
+`signoff/pending` and below.
+
+The RTL is frozen at commit 5fb7ef1, the last commit that changed `rtl/`.
+After freeze an RTL change needs a reason from a report, a review finding or
+a failing test. The die outline that the tiles' 62% starting utilization
+gives is 338.958 x 245.430 um (83,190 um2), with a tile of 106.812 x 47.790
+um (5,105 um2), as derived in section 12.2 of the specification.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-so far, with the run that measured it. "Not run" means there is no figure.
+in run R07, the first full pass of both levels. "Sign-off" figures come from
+the sign-off command on the final layouts, "flow" figures from the layout
+flow's own timing, and "own" figures from the project's scripts.
 
-| Target | Limit | Tile | Top | Run |
+| Target | Limit | Tile | Top | Status |
 |---|---|---|---|---|
-| Throughput | 1.0 header a cycle, 1.34 Gpps | 1.0 a cycle at 1.4 GHz (1.40 Gpps), testbench | same | bench `test=workload` |
-| Latency, west to east | fixed, at most 11 cycles | 3 edges in the tile | 7 cycles, every profile | bench, all runs |
-| Setup, SS, func | 0 ps or better | +22.5 ps (sign-off) | +9.5 ps after the clock tree (flow, not routed) | R06, R05 |
-| Hold, FF and SS, func | 0 ps or better | +9.9 ps FF, +22.4 ps SS (sign-off) | -71 ps after the clock tree (flow, not routed) | R06, R05 |
-| Setup and hold, shift | 0 ps or better | +2,105 / +22.4 ps (sign-off) | +591 / 0.0 ps after the tree (flow) | R06, R05 |
-| SLVT share | at most 28% of instances | 7.2% final | 14.6% after the tree | R06, R04 |
-| Hold buffers | under 7% of cell area | 4.55% final | 9.7% (5.9% func, 3.8% shift pads) | R06, R04 |
-| Starting utilization | 62% in the tiles | 61.7% at floorplan | | R01 |
-| Top channels | at most 12 um | | widest 12.0 um (die 335.7 x 239.8 um) | R05 |
-| Static IR drop | 3% per rail at 1.25 x power | 0.18% at workload power (tile share 0.4%), sign-off | grid-only run: 2.47% VSS at 1.25 x estimate (limit 2.5% for the top's share) | R03 |
-| Scan chains | balanced within 5% | 5 chains, 542 to 543 | 40 chains, 677 to 678 | R03 |
-| Power | | 4.61 mW (sign-off, workload, TT) | not run | R06 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 (R06) | top: 26 of 30, 18 of 20 | `make ci` |
-| Coverage | 90% lines and branches | | passed on the RTL before the read bank was added; not rerun since, not in CI | sign-off `coverage` |
+| Throughput | 1.0 header a cycle, 1.34 Gpps | 1.0 a cycle at 1.4 GHz (1.40 Gpps), testbench | same | met |
+| Latency, west to east | fixed, at most 11 cycles | 3 edges in the tile | 7 cycles, every profile | met |
+| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | -79.6 ps func, -80.1 ps mbist (sign-off, unclosed route) | top miss |
+| Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | -10.9 ps FF func, -12.9 ps FF shift (sign-off) | top miss |
+| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | met (sign-off) | met |
+| Flat timing across the hierarchy | 0 ps or better | | routed: cannot run, no parasitics of the top; estimated wires: -9.4 ps setup SS, -15.8 ps hold FF (own) | top miss |
+| Routing | no violation, no open | 0 violations (sign-off) | 84,205 router violations; 285 shorts and 2 open nets at sign-off | top miss |
+| SLVT share | at most 28% of instances | 8.6% (own) | 5.6% (own) | met |
+| Hold buffers | under 7% of cell area | 4.53% (own) | 14.62% (own) | top miss |
+| Starting utilization | 62% in the tiles | 62%, 71.0% final | top rows 30.9% | met |
+| Top channels | at most 12 um | | widest 11.95 um (own) | met |
+| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 2.78% VDD and 2.38% VSS against 2.0%, at the clock buffers of the middle gap's north end; shift 0.82% (sign-off); grid alone at 1.25 x estimate 2.98% VSS against 2.5% (own) | top miss |
+| Scan chains | 40, balanced within 5% | 5 chains shift (own) | 40 chains of 692 to 694, 0.29%; all shift in the final netlists (own) | met |
+| Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault fails only its SRAM (own) | met |
+| Known outputs after reset | no X on a control output | | none in 204 samples (own) | met |
+| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 130.3 mW func, 85.1 mW shift, tiles and SRAMs included (sign-off, TT) | |
+| Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 26 of 30, 18 of 20 (sign-off `mutants`, CI run) | met |
+| Coverage | 90% lines and branches | 100% and 100% | passes (sign-off) | met |
 
 ## Building
 
@@ -54,7 +67,13 @@ The test command, which continuous integration runs, is
 Other targets: `make synth-tile place-tile cts-tile route-tile final-tile`,
 `make synth-top place-top cts-top route-top final-top`, `make early-tile
 early-top` (constraints before routing), `make check-floorplan-top
-check-chains-tile check-chains-top`, `make eq-tile`. Each stage saves its
+check-chains-tile check-chains-top figures-tile figures-top`, `make eq-tile`,
+and the project's own checks of the final netlists: `make scan-sim-tile
+scan-sim-top` (scan shift through every chain), `make bist-sim` (memory BIST
+of each SRAM), `make xcheck-sim` (no unknown control output after reset) and
+`make flat-timing` (top and tile netlists timed as one design). Each of
+these has a target that must fail on a damaged input: `scan-sim-bad`,
+`bist-sim-fault`, `xcheck-sim-bad`, `flat-timing-bad` and `checks-bad`. Each stage saves its
 database under `build/` and is redone when the content of its inputs changes.
 `signoff run signoff/keygen_tile.toml` and `signoff run signoff/keygen_top.toml`
 run the whole sign-off of each level; only SIGNOFF PASS is signed off.
@@ -77,23 +96,40 @@ run the whole sign-off of each level; only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- The top's global route overflows on 22.7% of the die (36% before the
-  registered read bank per SRAM column, R05). The west column's read and
-  write buses over the west tiles and the nets that cross the middle zone
-  still exceed the tracks there; closing it needs a floorplan decision
-  (taller margins or another place for the write bus).
-- Top functional hold after the clock tree (-71 ps on port-input registers)
-  and the top's hold-buffer share (9.7% against 7% in R04).
-- Mutants at the top: 26 of 30 in the general draw and 18 of 20 in control
-  logic are caught (bars 26 and 14). The survivors are the splitter's 32-bit
-  width limit in tile 6 (redundant with the 32-bit key, so no test can see
-  it), the read-select flag of configuration access, the acknowledge term of
-  the AXI write start, the shift-B phase held at 1 (the RTL testbench can't
-  see scan chains), the BIST drain count and a held AWVALID.
-- The BIST with an injected SRAM fault runs only in the reference model; the
-  testbench cannot reach inside the design to plant one.
+- The top's detailed route does not close. After the channels were widened
+  toward the 12 um limit and the column registers spread along their SRAM
+  columns, global routing is still 15.1% of the die over capacity and the
+  router stops at 84,205 violations with two nets open (R07). The crowded
+  places are the west ends of the east column's row channels, the pin edges
+  of both SRAM columns and the west tiles' key edge. Closing it needs more
+  room than the channel limit gives or fewer wires there, which is a
+  floorplan or architecture decision.
+- Top timing on that unclosed route misses setup by 79.6 ps (func, the
+  column register's capture enable across the east column) and 80.1 ps
+  (mbist, BIST data to the SRAM write pins), and hold by 10.9 ps at FF.
+- The top's hold buffers take 14.62% of its cell area against 7%. Most pad
+  the key outputs, the field port registers, the R2 scan inputs and the key
+  egress registers, whose clocks sit off the mean arrival that the port
+  budgets count from (R07).
+- The grid-only drop run at 1.25 times the estimate gives 2.98% on VSS
+  against the top's 2.5% on the wider die with 17 VSS bumps (2.47% before).
+- Flat timing of the routed top cannot run, because the flow's extraction
+  refuses the unclosed route and no parasitics file of the top exists. With
+  estimated top wires it misses by 9.4 ps setup and 15.8 ps hold.
+- The sign-off's `equiv` and `rtl` checks of the top fail on the 40 tile
+  `scan_in` pins that the scan stitch rewires: its list of inserted ports
+  takes top ports only. This is a tool row in `signoff/pending`; the scan
+  shift simulation of the final netlists and the tile's own equivalence
+  stand in.
+- Mutants at the top: the draw has 30 in all and 20 in control logic, with
+  bars of 85% and 70%. The splitter's level-width limit now fails the bench.
+  The survivors that remain are judged unobservable at the ports within the
+  interface specification: the acknowledge term of the AXI write start (only
+  the response time moves), AWVALID in the write-address capture, the copy
+  term of BUSY after a core reset (reset lasts at least 8 cycles), the
+  tile-read flag of a COMMAND write, the BIST drain count, and the shift-B
+  phase held at 1, which the RTL testbench cannot see.
 - The locked limits give `test_rst_n` no budget in shift; the constraints
   time its release at the pin against the falling `test_clk` edge.
-- No power, IR, DRC or LVS figure of the top, no flat timing across the
-  hierarchy, no scan shift or BIST simulation on a final netlist, and RTL
-  freeze is not declared.
+- The equivalence tool (see `tools/`) proves the tile's final netlist
+  against the RTL; the top's final netlist is not run through it.
