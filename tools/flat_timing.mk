@@ -30,7 +30,7 @@ FLAT_TIMING_TILE_SPEF_FAST ?= $(FLAT_TIMING_TILE_SPEF)
 #   make flat-timing FLAT_TIMING_TOP=estimated
 FLAT_TIMING_TOP      ?= routed
 FLAT_TIMING_TOP_DB   ?= $(TOP_RESULTS)/4_cts.odb
-FLAT_TIMING_ESTIMATE := $(FLAT_TIMING_BUILD)/estimate
+FLAT_TIMING_ESTIMATE := $(FLAT_TIMING_BUILD)/estimate_$(basename $(notdir $(FLAT_TIMING_TOP_DB)))
 
 ifeq ($(FLAT_TIMING_TOP),estimated)
 FLAT_TIMING_TOP_NETLIST   ?= $(FLAT_TIMING_ESTIMATE)/$(TOP_TOP).v
@@ -51,7 +51,7 @@ endif
 # Estimated top
 # -----------------------------------------------------------------------------
 $(FLAT_TIMING_ESTIMATE)/$(TOP_TOP).v $(FLAT_TIMING_ESTIMATE)/$(TOP_TOP)_slow.spef \
-$(FLAT_TIMING_ESTIMATE)/$(TOP_TOP)_fast.spef &: $(FLAT_TIMING_TOP_DB) scripts/flat_timing.tcl flow/top/wire_rc.tcl
+$(FLAT_TIMING_ESTIMATE)/$(TOP_TOP)_fast.spef &: $(call hashed,top,$(FLAT_TIMING_TOP_DB)) scripts/flat_timing.tcl flow/top/wire_rc.tcl
 	rm -rf $(FLAT_TIMING_ESTIMATE)
 	mkdir -p $(FLAT_TIMING_ESTIMATE)
 	FLAT_ESTIMATE=$(FLAT_TIMING_ESTIMATE) \
