@@ -130,8 +130,9 @@ and layouts.
    hold buffers, top                   14.62% of cell area (11,263 cells, 919 um2)              miss
    utilization, top rows               30.9%                                                    pass
    flat timing, routed top             no parasitics file of the top                            fails
-   flat timing, estimated top wires    func setup -9.4 ps SS, hold -15.8 ps FF, shift hold      miss
-                                       -0.6 ps FF (tree-stage netlist, routed tile)
+   flat timing, estimated top wires    func and mbist setup -9.4 ps SS, hold -15.8 ps FF,       miss
+                                       shift met (final top netlist with wires estimated from
+                                       placement, routed tile with its parasitics)
    ==================================  =======================================================  ======
 
 Each check was also run on a damaged input and failed there: two broken
@@ -212,7 +213,8 @@ bumps. In the shift workload (85.1 mW, almost all of it the SRAMs' fixed
   nets), so its timing, drop, DRC and LVS figures rest on an unclosed
   layout.
 - No parasitics file of the top exists, so the flat timing of the routed
-  top fails to run. The estimated figures above use the tree-stage netlist.
+  top fails to run. The estimated figures above use wires estimated from
+  the placement of the final top netlist.
 - The top's hold buffers take 14.62% of its cell area against 7%.
 - The global route of pass c had a middle gap of 12.2 um, over the limit,
   and its figures are kept only as a step.

@@ -38,7 +38,7 @@ flow's own timing, and "own" figures from the project's scripts.
 | Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | -79.6 ps func, -80.1 ps mbist (sign-off, unclosed route) | top miss |
 | Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | -10.9 ps FF func, -12.9 ps FF shift (sign-off) | top miss |
 | Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | met (sign-off) | met |
-| Flat timing across the hierarchy | 0 ps or better | | routed: cannot run, no parasitics of the top; estimated wires: -9.4 ps setup SS, -15.8 ps hold FF (own) | top miss |
+| Flat timing across the hierarchy | 0 ps or better | | routed: cannot run, no parasitics of the top; final netlist with estimated top wires: -9.4 ps setup SS, -15.8 ps hold FF in func and mbist, shift met (own) | top miss |
 | Routing | no violation, no open | 0 violations (sign-off) | 84,205 router violations; 285 shorts and 2 open nets at sign-off | top miss |
 | SLVT share | at most 28% of instances | 8.6% (own) | 5.6% (own) | met |
 | Hold buffers | under 7% of cell area | 4.53% (own) | 14.62% (own) | top miss |
