@@ -148,6 +148,10 @@ about 9,700. The port budgets count from the register nearest the mean
 clock arrival, and the port registers' own arrivals differ from it by more
 than the budgets' zero minimum delay allows. Placing those registers' clock
 at the mean arrival, rather than padding their data, is the fix to try.
+A probe on a copy of the build, with hold left unrepaired after the tree and
+after global routing, gave 14.9% of the die over capacity (congestion
+38,510) against 15.1% with the buffers, so the hold buffers are not what
+crowds the top's route.
 
 5 Top sign-off
 ==============
