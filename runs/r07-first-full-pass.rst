@@ -76,7 +76,11 @@ of Table 2 followed, each on the one before.
 
 The congestion figure is the router's total of overflowed tracks over all
 layers. The widening is what the 12 um channel limit allows, and it is not
-enough. The hot spots that remain are the west ends of the east column's
+enough. A probe on a copy of the build with every channel and margin 4 um
+wider than the limit allows (about 16 um, die about 351 x 265 um) gave 8.8%
+of the die over capacity (congestion 18,282, worst spot 146%), and detailed
+routing rested at 5,260 violations. The channel limit is therefore what
+holds the route, and even 16 um channels do not close it alone. The hot spots that remain are the west ends of the east column's
 row channels, the pin edges of both SRAM columns and the middle of the
 north margin.
 

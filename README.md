@@ -101,9 +101,10 @@ run the whole sign-off of each level; only SIGNOFF PASS is signed off.
   columns, global routing is still 15.1% of the die over capacity and the
   router stops at 84,205 violations with two nets open (R07). The crowded
   places are the west ends of the east column's row channels, the pin edges
-  of both SRAM columns and the west tiles' key edge. Closing it needs more
-  room than the channel limit gives or fewer wires there, which is a
-  floorplan or architecture decision.
+  of both SRAM columns and the west tiles' key edge. A probe with channels
+  about 16 um wide, beyond the 12 um limit, left 8.8% over and 5,260 router
+  violations. Closing it needs more room than the channel limit gives or
+  fewer wires there, which is a floorplan or architecture decision.
 - Top timing on that unclosed route misses setup by 79.6 ps (func, the
   column register's capture enable across the east column) and 80.1 ps
   (mbist, BIST data to the SRAM write pins), and hold by 10.9 ps at FF.
