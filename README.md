@@ -37,12 +37,12 @@ flow's own timing, and "own" figures from the project's scripts.
 | Latency, west to east | fixed, at most 11 cycles | 3 edges in the tile | 7 cycles, every profile | met |
 | Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | -79.6 ps func, -80.1 ps mbist (sign-off, unclosed route) | top miss |
 | Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | -10.9 ps FF func, -12.9 ps FF shift (sign-off) | top miss |
-| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | met (sign-off) | met |
+| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +594.2 ps (sign-off) | met |
 | Flat timing across the hierarchy | 0 ps or better | | routed: cannot run, no parasitics of the top; final netlist with estimated top wires: -9.4 ps setup SS, -15.8 ps hold FF in func and mbist, shift met (own) | top miss |
-| Routing | no violation, no open | 0 violations (sign-off) | 84,205 router violations; 285 shorts and 2 open nets at sign-off | top miss |
+| Routing | no violation, no open | 0 violations (sign-off) | 84,205 router violations; at sign-off 2 open nets (routing) and 285 shorts (LVS) | top miss |
 | SLVT share | at most 28% of instances | 8.6% (own) | 5.6% (own) | met |
 | Hold buffers | under 7% of cell area | 4.53% (own) | 14.62% (own) | top miss |
-| Starting utilization | 62% in the tiles | 62%, 71.0% final | top rows 30.9% | met |
+| Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 30.9% | met |
 | Top channels | at most 12 um | | widest 11.95 um (own) | met |
 | Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 2.78% VDD and 2.38% VSS against 2.0%, at the clock buffers of the middle gap's north end; shift 0.82% (sign-off); grid alone at 1.25 x estimate 2.98% VSS against 2.5% (own) | top miss |
 | Scan chains | 40, balanced within 5% | 5 chains shift (own) | 40 chains of 692 to 694, 0.29%; all shift in the final netlists (own) | met |
