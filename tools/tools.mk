@@ -167,3 +167,29 @@ eq-tile: $(TILE_BUILD)/$(TILE_TOP).v $(TILE_NETLIST) tools/eq_tile.yaml
 	    -e "s|@THREADS@|$(THREADS)|" tools/eq_tile.yaml > $(TILE_EQ)/job.yaml
 	cd $$(realpath $(TILE_EQ)) && eqcheck --config job.yaml > run.log 2>&1; \
 	  status=$$?; tail -5 run.log; exit $$status
+
+# =============================================================================
+# Top equivalence
+# =============================================================================
+# The same proof for the final top netlist, with the tiles and SRAMs as boxes
+# compared at their pins. The scan stitch drives each tile's scan_in from a
+# lockup latch, where the RTL ties it low. The tile's own proof holds scan_en
+# low and shows that no tile output then depends on scan_in, so the copy of
+# the netlist ties those pins low as the RTL does.
+TOP_EQ := $(TOP_BUILD)/eq
+TOP_EQ_LIBS = $(TOP_SLOW_LIBS)
+
+.PHONY: eq-top
+eq-top: $(TOP_BUILD)/$(TOP_TOP).v tools/eq_top.yaml
+	rm -rf $(TOP_EQ)
+	mkdir -p $(TOP_EQ)/in
+	$(GATESYN) ref --top $(TOP_TOP) $(addprefix --lib ,$(TOP_EQ_LIBS)) --remove-port scan_out \
+	  -o $(TOP_EQ)/in/ref.v $(TOP_RTL) > $(TOP_EQ)/ref.log 2>&1
+	python3 scripts/remove_ports.py $(TOP_BUILD)/$(TOP_TOP).v --top $(TOP_TOP) --port scan_out \
+	  -o $(TOP_EQ)/net_ports.v
+	python3 scripts/tie_macro_pins.py $(TOP_EQ)/net_ports.v --macro keygen_tile --pin scan_in --width 5 \
+	  -o $(TOP_EQ)/in/net.v
+	sed -e "s|@LIBERTY@|$(subst $(space),$(comma) ,$(foreach lib,$(strip $(TOP_EQ_LIBS)),'$(realpath $(lib))'))|" \
+	    -e "s|@THREADS@|$(THREADS)|" tools/eq_top.yaml > $(TOP_EQ)/job.yaml
+	cd $$(realpath $(TOP_EQ)) && eqcheck --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; exit $$status
