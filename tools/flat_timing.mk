@@ -28,6 +28,10 @@ FLAT_TIMING_TILE_SPEF_FAST ?= $(FLAT_TIMING_TILE_SPEF)
 # FLAT_TIMING_TOP=estimated times a netlist and wires estimated here from a
 # saved stage, which is a trial and no sign-off:
 #   make flat-timing FLAT_TIMING_TOP=estimated
+# While the route is unclosed, laypnr's extraction keeps no parasitics
+# (RCX-0577), and FLAT_TIMING_TOP=extracted times the final netlist with
+# parasitics that openroad extracts from the final DEF, shorts and opens as
+# drawn, which is an estimate too.
 FLAT_TIMING_TOP      ?= routed
 FLAT_TIMING_TOP_DB   ?= $(TOP_RESULTS)/4_cts.odb
 FLAT_TIMING_ESTIMATE := $(FLAT_TIMING_BUILD)/estimate_$(basename $(notdir $(FLAT_TIMING_TOP_DB)))
@@ -37,6 +41,12 @@ FLAT_TIMING_TOP_NETLIST   ?= $(FLAT_TIMING_ESTIMATE)/$(TOP_TOP).v
 FLAT_TIMING_TOP_SPEF_SLOW ?= $(FLAT_TIMING_ESTIMATE)/$(TOP_TOP)_slow.spef
 FLAT_TIMING_TOP_SPEF_FAST ?= $(FLAT_TIMING_ESTIMATE)/$(TOP_TOP)_fast.spef
 FLAT_TIMING_TOP_FILES      = $(FLAT_TIMING_TOP_NETLIST) $(FLAT_TIMING_TOP_SPEF_SLOW) $(FLAT_TIMING_TOP_SPEF_FAST)
+else ifeq ($(FLAT_TIMING_TOP),extracted)
+FLAT_TIMING_TOP_NETLIST   ?= $(TOP_BUILD)/$(TOP_TOP).v
+FLAT_TIMING_TOP_SPEF      ?= $(FLAT_TIMING_BUILD)/extracted/$(TOP_TOP).spef
+FLAT_TIMING_TOP_SPEF_SLOW ?= $(FLAT_TIMING_TOP_SPEF)
+FLAT_TIMING_TOP_SPEF_FAST ?= $(FLAT_TIMING_TOP_SPEF)
+FLAT_TIMING_TOP_FILES      = $(FLAT_TIMING_TOP_SPEF)
 else ifeq ($(FLAT_TIMING_TOP),routed)
 FLAT_TIMING_TOP_NETLIST   ?= $(TOP_BUILD)/$(TOP_TOP).v
 FLAT_TIMING_TOP_SPEF      ?= $(TOP_RESULTS)/6_final.spef
@@ -62,6 +72,22 @@ $(FLAT_TIMING_ESTIMATE)/$(TOP_TOP)_fast.spef &: $(call hashed,top,$(FLAT_TIMING_
 	TIMING_WIRE_RC=flow/top/wire_rc.tcl \
 	$(LAYPNR) -threads $(FLAT_TIMING_THREADS) -exit scripts/flat_timing.tcl > $(FLAT_TIMING_ESTIMATE).log 2>&1 \
 	  || (tail -5 $(FLAT_TIMING_ESTIMATE).log; exit 1)
+
+# -----------------------------------------------------------------------------
+# Top extracted by openroad
+# -----------------------------------------------------------------------------
+$(FLAT_TIMING_BUILD)/extracted/$(TOP_TOP).spef: $(call hashed,top,$(TOP_BUILD)/$(TOP_TOP).def) flow/top/extract.tcl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	EXTRACT_LIBS="$(strip $(TOP_SLOW_LIBS))" \
+	EXTRACT_LEFS="$(ASAP7_TECH_LEF) $(call asap7_lefs,$(TOP_VT) $(TOP_NAMED_VT)) $(TOP_TILE_LEF) $(ASAP7_LEF)/fakeram7_64x256.lef" \
+	EXTRACT_DEF=$(TOP_BUILD)/$(TOP_TOP).def \
+	EXTRACT_RC=$(ASAP7_DIR)/setRC.tcl \
+	EXTRACT_RULES=$(ASAP7_DIR)/rcx_patterns.rules \
+	EXTRACT_SPEF=$@ \
+	$(OPENROAD) -no_splash -threads $(FLAT_TIMING_THREADS) -exit flow/top/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || (tail -5 $(@D)/extract.log; exit 1)
+	@grep "^extract:" $(@D)/extract.log
 
 # -----------------------------------------------------------------------------
 # Runs
