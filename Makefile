@@ -205,7 +205,7 @@ ci-function:
 	signoff run signoff/keygen_top.toml --only lock,design,bench,mutants,coverage -j $(THREADS) --out $(CI_OUT)/keygen_top.function
 	signoff run signoff/keygen_tile.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/keygen_tile.function
 
-ci-flow: final-tile eq-tile route-top
+ci-flow: final-tile eq-tile final-top eq-top
 
 ci-checks: ci-flow early-tile early-top check-floorplan-top check-chains-tile check-chains-top \
            figures-tile checks-bad scan-sim-tile scan-sim-bad
