@@ -108,8 +108,16 @@ dict for {sram_name root_name} $::sram_clock_nets {
 # -----------------------------------------------------------------------------
 # Timing repair
 # -----------------------------------------------------------------------------
-# Setup at the slow corner, hold at both
-repair_timing_helper
+# Setup at the slow corner first, then hold at both. The platform bars the
+# HB delay cells with its other fractional sizes, but for hold they give
+# about 1.7 times the delay of a BUFx2 for the same area, so they are
+# freed for the hold pass alone.
+repair_timing_helper -setup
+
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 
 detailed_placement
 check_placement -verbose

@@ -9,9 +9,13 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 
-# Hold at both corners with 5 ps in hand, setup at the slow corner
+# Hold at both corners with 5 ps in hand, setup at the slow corner. The HB
+# delay cells are freed for this repair as for the one after the tree.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
 repair_routed_timing -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
+set_dont_use $delay_cells
 
 # An unclosed route is kept as it stands, so that the layout can still be
 # finished and measured. The flow stops at its own unrouted-net check after

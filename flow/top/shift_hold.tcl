@@ -43,7 +43,7 @@ report_tns -min -digits 1
 # Nets to pad
 # -----------------------------------------------------------------------------
 set margin   8.0
-set pad_cell BUFx2_ASAP7_75t_L
+set pad_cell HB4xp67_ASAP7_75t_L
 set step     2
 
 proc worst_hold {net} {
