@@ -141,6 +141,8 @@ $(TOP_BUILD)/stamps/route:
 	  echo "detailed routing left unrouted nets and violations" > $(TOP_REPORTS)/route_open.txt; \
 	  cp $(TOP_RESULTS)/5_2_route-open.odb $(TOP_RESULTS)/5_2_route.odb; \
 	  $(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc; \
+	elif grep -q "DRT-9910" $(TOP_FLOW_HOME)/logs/asap7/$(TOP_TOP)/base/5_2_route.log; then \
+	  echo "detailed routing connected every net and left router violations" > $(TOP_REPORTS)/route_open.txt; \
 	fi
 	$(foreach mode,func shift mbist, \
 	  $(call top_timing,$(TOP_RESULTS)/5_route.odb,constraints/top/$(mode).sdc,$(TOP_REPORTS)/route_timing_$(mode).rpt,1,$(ASAP7_DIR)/rcx_patterns.rules);)
