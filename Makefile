@@ -10,7 +10,9 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS ?= 6
+# Layout runs repeat exactly only at a fixed thread count, and the recorded
+# runs used 8.
+THREADS ?= 8
 
 .PHONY: help
 help:
