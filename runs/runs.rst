@@ -11,9 +11,9 @@ the level, macros left out.
 
 .. table:: Runs
 
-   ===  =====  ===================  ======  ========  =====  ========  ======  ========  ============================
+   ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================
    Run  Level  Stage reached        WNS     TNS       Hold   Overflow  DRC     Area um2  Record
-   ===  =====  ===================  ======  ========  =====  ========  ======  ========  ============================
+   ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================
    R01  both   synthesis            met     0         n/a    n/a       n/a     2,850     ``r01-first-synthesis``
                                     (est.)                                     (tile)
    R02  tile   placement            -22.7   -161.5    +10.2  0.2% of   n/a     3,280     ``r02-tile-routed``
@@ -32,4 +32,10 @@ the level, macros left out.
                (flow)
    R07  top    sign-off FAIL        -79.6   n/a       -10.9  15.1%     285     6,287     ``r07-first-full-pass``
                                                                        shorts
-   ===  =====  ===================  ======  ========  =====  ========  ======  ========  ============================
+   R08  top    global route,        n/a     n/a       n/a    15.3%     n/a     n/a       ``r08-top-crowding-and-hold-cells``
+               placed, probe
+   R08  top    route, unclosed      -93.2   -3,302.6  -40.5  15.1%     39,192  6,393     ``r08-top-crowding-and-hold-cells``
+               (flow)
+   R08  top    sign-off FAIL        -16.5   -82.7     -7.0   15.1%     612     6,393     ``r08-top-crowding-and-hold-cells``
+                                                                       shorts
+   ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================
