@@ -683,6 +683,8 @@ in all modes at SS and hold at SS and FF.
 LVT is the primary threshold, and SLVT cells are at most 28% of instances.
 Hold buffers are under 7% of cell area at each level, about 200 um2 in the
 tile at its synthesized area and about 230 um2 in the top on the first
-estimate, so SRAM and port hold is met by clock placement first.
+estimate, so SRAM and port hold is met by clock placement first. Where hold
+is padded, the top uses the kit's HB delay cells, which give about 1.7
+times the delay of a BUFx2 for the same area.
 Utilization, channel widths, SLVT share, hold-buffer area, chain balance and
 flat timing across the hierarchy are measured by the project's scripts.
