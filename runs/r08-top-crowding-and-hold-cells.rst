@@ -90,13 +90,17 @@ there does not take them. The hook was dropped, and R08 was built again
 from its floorplan without it. Its DEF and netlist are identical to those
 of the build with the hook, and the sign-off of section 4 ran on them.
 
-The hold padding is mostly made by the clocks of the field port registers.
-At SS their clock arrives 146 ps before that of the register that the port
-budgets count from, at FF 28 ps after it. Their clock path is mostly wire
-and the reference's mostly cells, so the two scale differently between
-corners. The port registers therefore need hold delay at FF, while at SS
-that delay costs them setup (down to -33.2 ps in R08a). Building the
-port registers' tree to the same make-up as the rest is the fix to try.
+Most of the padding sits on the field port registers and the R2 scan
+inputs. After the R07 tree, the field port registers' clock arrived 146 ps
+before that of the register that the port budgets count from at SS, and
+28 ps after it at FF, and the repairs padded for that. On the routed R08
+layout, with extracted wires, the two clocks are within 7 ps at SS and
+16 ps at FF (583.8 against 576.5 ps, 341.6 against 358.1 ps), and
+``port_data[10]`` keeps 156.6 ps of hold slack at SS and 61.4 ps at FF
+behind its three HB3xp67 cells. The flow's own setup report of the route
+stage still shows those registers at -33.2 ps. The padding is therefore
+decided on skew that the routed clock no longer has, and taking out what
+the routed layout does not need is the next step.
 
 4 Results
 =========

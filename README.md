@@ -121,9 +121,11 @@ run the whole sign-off of each level; only SIGNOFF PASS is signed off.
   R07). The HB delay cells now pad hold after the tree and in the shift
   mode, but the global-route stage's own repair still adds about 4,400
   BUFx2 and BUFx4. Most pad the field port registers and the R2 scan
-  inputs. Their clocks arrive 146 ps before the port budgets' reference
-  register at SS and 28 ps after it at FF, because their clock path is
-  mostly wire and the reference's mostly cells (R08).
+  inputs, on the skew that the tree and global-route estimates give. On
+  the routed layout the field port registers' clock is within 7 ps (SS) and
+  16 ps (FF) of the port budgets' reference register, and they keep about
+  60 ps of hold slack at FF behind their delay cells (R08). Taking out the
+  padding that the routed layout does not need is the next step.
 - The grid-only drop run at 1.25 times the estimate gives 2.98% on VSS
   against the top's 2.5% on the wider die with 17 VSS bumps (2.47% before).
 - The flow's extraction refuses the unclosed top route and writes no
