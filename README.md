@@ -47,7 +47,7 @@ flow's own timing, and "own" figures from the project's scripts.
 | Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 2.91% VDD and 2.51% VSS against 2.0%, shift 2.05% VDD, at the clock buffers of the middle gap's north end, with each tile at its functional 4.58 mW (sign-off); grid alone at 1.25 x estimate 2.98% VSS against 2.5% (own) | top miss |
 | Scan chains | 40, balanced within 5% | 5 chains shift (own) | 40 chains of 692 to 694, 0.29%; all shift in the final netlists (own) | met |
 | Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault fails only its SRAM (own) | met |
-| Known outputs after reset | no X on a control output | | none in 1,647 samples (own) | met |
+| Known outputs after reset | no X on a control output | | none in 204 samples through reset release and idle, nor in the 1,647 of the whole run (own) | met |
 | Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.5 mW func, 110.8 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 26 of 30, 18 of 20 (sign-off `mutants`, CI run) | met |
 | Coverage | 90% lines and branches | 100% and 100% | passes (sign-off) | met |
