@@ -100,7 +100,11 @@ layout, with extracted wires, the two clocks are within 7 ps at SS and
 behind its three HB3xp67 cells. The flow's own setup report of the route
 stage still shows those registers at -33.2 ps. The padding is therefore
 decided on skew that the routed clock no longer has, and taking out what
-the routed layout does not need is the next step.
+the routed layout does not need is the next step. Read on the routed layout
+in func mode at both corners, 1,839 of the 8,755 hold cells named ``hold*``
+sit on paths with 60 ps or more of hold slack, 2,431 on paths with 30 to
+60 ps, 3,494 with 10 to 30 ps and 991 under 10 ps. Shift mode was not read
+this way, and the shift pads were left out.
 
 4 Results
 =========
