@@ -117,7 +117,7 @@ $(TILE_BUILD)/stamps/cts: $(TILE_BUILD)/stamps/place $(call hashed,tile,$(TILE_C
 route-tile: $(TILE_BUILD)/stamps/route
 
 TILE_ROUTE_INPUTS := $(TILE_CONFIG) flow/tile/pre_global_route.tcl flow/tile/post_global_route.tcl \
-                     flow/tile/post_route.tcl
+                     tools/hooks/tile_post_route.tcl
 
 $(TILE_BUILD)/stamps/route: $(TILE_BUILD)/stamps/cts $(call hashed,tile,$(TILE_ROUTE_INPUTS))
 

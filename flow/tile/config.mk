@@ -101,7 +101,8 @@ export HOLD_SLACK_MARGIN      = 10
 # Routing reserve by layer (pre_global_route.tcl), and the repaired netlist
 # routed again as a whole (post_global_route.tcl). Setup and hold are
 # repaired again on extracted wires after detailed routing, ahead of fill
-# (post_route.tcl).
+# (a hook in the tools folder, since it uses a repair command of the
+# router's own).
 export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/post_global_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/post_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/tile_post_route.tcl

@@ -131,8 +131,9 @@ export HOLD_SLACK_MARGIN      = 8
 # Routing
 # =============================================================================
 # Setup and hold are repaired again on extracted wires after detailed
-# routing, ahead of the filler cells (post_route.tcl).
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_route.tcl
+# routing, ahead of the filler cells, by a hook in the tools folder, since
+# it uses a repair command of the router's own.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/hooks/top_post_route.tcl
 
 # The global route still overflows, so it is let through to detailed routing
 # to give a routed database and GDS to sign off, with the detailed router

@@ -1,5 +1,5 @@
 # =============================================================================
-# post_route.tcl : timing repair on extracted wires
+# top_post_route.tcl : timing repair on extracted wires
 # =============================================================================
 
 # Port budgets count from the mean arrival of the routed tree, which moves
