@@ -42,15 +42,25 @@ set sram_pins_x [expr {($west_sram_x + $sram_width + $east_sram_x + $sram_width)
 # -----------------------------------------------------------------------------
 # zone, register name patterns (escapes removed)
 set patterns {
-  west_zone    {u_field_ingress.port_* u_field_ingress.g_port_slice*
-                u_field_ingress.g_bank?0?.* u_field_ingress.g_bank?1?.*}
-  middle_zone  {u_field_ingress.g_bank?2?.* u_field_ingress.g_bank?3?.*}
+  west_ports   {u_field_ingress.port_* u_field_ingress.g_port_slice*}
+  bank_0       {u_field_ingress.g_bank?0?.*}
+  bank_1       {u_field_ingress.g_bank?1?.*}
+  bank_2       {u_field_ingress.g_bank?2?.*}
+  bank_3       {u_field_ingress.g_bank?3?.*}
   east_zone    {u_key_egress.*}
   west_column  {u_west_column.*}
   east_column  {u_east_column.*}
   access       {u_config_access.*}
   axi          {u_axi_slave.*}
   south_margin {u_test_controller.* u_mbist_controller.*}
+  compare_0    {g_tile?0?.u_memory.*}
+  compare_1    {g_tile?1?.u_memory.*}
+  compare_2    {g_tile?2?.u_memory.*}
+  compare_3    {g_tile?3?.u_memory.*}
+  compare_4    {g_tile?4?.u_memory.*}
+  compare_5    {g_tile?5?.u_memory.*}
+  compare_6    {g_tile?6?.u_memory.*}
+  compare_7    {g_tile?7?.u_memory.*}
 }
 
 foreach {zone zone_patterns} $patterns {
@@ -84,34 +94,53 @@ foreach inst [$block getInsts] {
 # -----------------------------------------------------------------------------
 # Fences
 # -----------------------------------------------------------------------------
-# West: a strip along the west SRAM column, the die edge left to the input
-# buffers. Middle: the gap between the west tiles and the east SRAMs. East:
-# a strip along the east tiles, the die edge left to the output buffers.
-# Margins: a block in each, as tall as its rows.
+# R2 banks and port registers in the west zone and the gap (below), the key
+# egress in a strip along the east tiles with the die edge left to the
+# output buffers, and the test and BIST controllers in a block of the south
+# margin, as tall as its rows.
 set rows_height [expr {[$core yMax] - [$core yMin]}]
 set south_high  [expr {$rows_bottom - $keep_out}]
 
+# No strip is narrower than 1.8 um, about two scan flops side by side, so
+# that the legalizer can always find a site for each register.
 proc strip_width {area height fill} {
-  expr {round($area / $fill / $height)}
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {max(round($area / $fill / $height), round(1.8 * $dbu))}
 }
 
-set width [strip_width $area(west_zone) $rows_height $fill]
-set box(west_zone) [list [expr {$west_sram_x - $keep_out - $width}] [$core yMin] \
-  [expr {$west_sram_x - $keep_out}] [$core yMax]]
-
-# config_access and under it the AXI slave: the top of the gap, between the
-# SRAM columns and below the north margin, which the long buses and the
-# west tiles' keys fill. The east R2 banks take the rest of the gap.
-set gap_west   [expr {$west_end + $keep_out}]
-set gap_east   [expr {$east_sram_x - $keep_out}]
-set gap_top    $rows_top
-foreach zone {access axi} {
-  set height [strip_width $area($zone) [expr {$gap_east - $gap_west}] $fill]
-  set box($zone) [list $gap_west [expr {$gap_top - $height}] $gap_east $gap_top]
-  set gap_top [expr {$gap_top - $height - $keep_out}]
+# Each R2 bank spans from the middle of its lower tile to the middle of its
+# upper one, and 6 um beyond, so that every bit stands about halfway between
+# its two field pins. The west banks take the strip along the SRAM column and
+# the port registers a full-height strip west of them. The east banks take
+# the east side of the gap, with config_access between them and the AXI
+# slave at the gap's north end, by its ports.
+set tile_height [expr {[$tile_box(0) yMax] - [$tile_box(0) yMin]}]
+set bank_margin [expr {round(6.0 * $dbu)}]
+proc bank_span {lower upper height margin} {
+  list [expr {[$lower yMin] + $height / 2 - $margin}] [expr {[$upper yMin] + $height / 2 + $margin}]
+}
+set bank_x(0) [expr {$west_sram_x - $keep_out}]
+set bank_x(1) $bank_x(0)
+set gap_west  [expr {$west_end + $keep_out}]
+set gap_east  [expr {$east_sram_x - $keep_out}]
+set bank_x(2) $gap_east
+set bank_x(3) $gap_east
+foreach bank {0 1 2 3} lower {1 3 5 7} upper {0 2 4 6} {
+  lassign [bank_span $tile_box($lower) $tile_box($upper) $tile_height $bank_margin] y0 y1
+  set width [strip_width $area(bank_$bank) [expr {$y1 - $y0}] $fill]
+  set box(bank_$bank) [list [expr {$bank_x($bank) - $width}] $y0 $bank_x($bank) $y1]
 }
 
-set box(middle_zone) [list $gap_west $rows_bottom $gap_east $gap_top]
+set ports_east [expr {[lindex $box(bank_0) 0] - $keep_out}]
+set width [strip_width $area(west_ports) $rows_height $fill]
+set box(west_ports) [list [expr {$ports_east - $width}] [$core yMin] $ports_east [$core yMax]]
+
+set access_top    [expr {[lindex $box(bank_2) 1] - $keep_out}]
+set access_bottom [expr {[lindex $box(bank_3) 3] + $keep_out}]
+set box(access) [list $gap_west $access_bottom $gap_east $access_top]
+
+set height [strip_width $area(axi) [expr {$gap_east - $gap_west}] $fill]
+set box(axi) [list $gap_west [expr {$rows_top - $height}] $gap_east $rows_top]
 
 set width [strip_width $area(east_zone) $rows_height $fill]
 set box(east_zone) [list [expr {$east_end + $keep_out}] [$core yMin] \
@@ -128,6 +157,24 @@ set column_width [expr {round(2.16 * $dbu)}]
 foreach {zone sram_x} [list west_column $west_sram_x east_column $east_sram_x] {
   set x0 [expr {$sram_x + $sram_width + $keep_out}]
   set box($zone) [list $x0 $rows_bottom [expr {$x0 + $column_width}] $rows_top]
+}
+
+# BIST compare registers of each SRAM: a narrow strip beside the column
+# register, level with the SRAM's read data pins, so that the compare gates
+# sit at those pins rather than in the row channels.
+set sram_rd_height [expr {round(12.3 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    regexp {g_tile\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> index
+    set sram_box($index) [$inst getBBox]
+  }
+}
+foreach index [array names sram_box] {
+  set x0 [expr {[$sram_box($index) xMax] + $keep_out + $column_width + round(0.5 * $dbu)}]
+  set y0 [$sram_box($index) yMin]
+  set height [expr {min($sram_rd_height, [$sram_box($index) yMax] - $y0)}]
+  set width [strip_width $area(compare_$index) $height $fill]
+  set box(compare_$index) [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
 }
 
 set height [expr {$south_high - [$core yMin]}]
