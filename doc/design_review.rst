@@ -41,9 +41,9 @@ it.
        budgeted per level.
      - hold-buffer area check at each level, func and mbist hold at SS and FF
        in sign-off
-     - miss: SRAM clock lead 53 to 62 ps at SS after the top tree (R07);
-       top hold cells 11.32% of cell area against 7%, mostly on the field
-       port registers and R2 scan inputs (R08, 14.62% in R07); tile 4.53%
+     - pass: top hold cells 5.79% of cell area against 7% (R09, 11.32% in
+       R08); tile 4.53%; SRAM clock lead 53 to 62 ps at SS after the top
+       tree (R07)
    * - DR-3
      - One bump per 5,000 um2 per rail at 2.1 W/mm2 gives about 3.7% drop
        against a 1.8% share for the top.
@@ -53,10 +53,10 @@ it.
      - grid-only drop run, sign-off IR in func (activity of +test=workload)
        and shift at both levels
      - miss: tile sign-off drop 0.21% in func and 0.026% in shift against
-       0.4% (R07); top 2.91% on VDD and 2.51% on VSS in func and 2.05% on
-       VDD in shift against 2.0%, worst at the clock buffers of the middle
-       gap's north end, with each tile at its functional power (R08); the
-       grid-only run on the wider die gives 2.98% against 2.5% (R07)
+       0.4% (R07); top 2.11% on VDD (VSS 1.92%) in func against 2.0%, worst
+       at a clock buffer in the gap by ``config_access``, and 1.55% in
+       shift, with each tile at its functional power (R09); the grid-only
+       run on the wider die gives 2.98% against 2.5% (R07)
    * - DR-4
      - West-column keys placed only at the channel rows need 1,056 pins on
        46 um of edge, and the tile west edge loses M6 slots under the straps.
@@ -65,9 +65,9 @@ it.
        westmost 5 um. Explicit pin spacing.
      - floorplan check (pin sides and spacing), top placement (global route
        overflow in the east zone)
-     - miss: floorplan check passes, but the top's global route is 15.1%
-       over capacity and its detailed route does not close (39,192 router
-       violations, every net connected, R08)
+     - miss: floorplan check passes, but the top's global route is 14.2%
+       over capacity and its detailed route does not close (13,456 router
+       violations, every net connected, R09)
    * - DR-5
      - ``test_clk`` undefined in func and mbist leaves the phase divider and
        the scan-out flops unconstrained, with 40 crossings from the lockup
@@ -88,8 +88,8 @@ it.
      - shift-mode slack and crossings at sign-off, +test=shift (SRAM words
        survive a shift)
      - +test=shift passes; shift setup passes at sign-off on the unclosed top
-       route, shift hold misses by 7.0 ps at SS on a scan-in path and is met
-       at FF (R08), listed
+       route, shift hold misses by 0.8 ps at FF on two scan-in paths and is
+       met at SS (R09), listed
    * - DR-7
      - In mbist R1 holds no header, so a command hits an SRAM under test.
        After shift the AXI registers hold scan data.
@@ -195,8 +195,8 @@ Table 2 lists them.
        constraints.
      - early sign-off run, func and mbist timing at sign-off
      - in the constraints as 20 ps of extra uncertainty; func and mbist
-       timing at sign-off on the unclosed route miss setup (-16.5 and -14.0
-       ps), listed (R08)
+       timing at sign-off on the unclosed route miss setup by 58.7 ps on a
+       core reset path, listed (R09)
    * - DR-17
      - A waiting command has no rule for a second command or for an AXI
        reset.
@@ -263,5 +263,5 @@ Table 3 lists the findings that came from building the layout.
        column registers stand in strips along the SRAM pins.
      - R07, +test=commands, +test=resets, model test of a core reset during
        a read copy
-     - miss: bench and model pass; global route 15.1% over and the detailed
-       route does not close (39,192 violations, R08), listed
+     - miss: bench and model pass; global route 14.2% over and the detailed
+       route does not close (13,456 violations, R09), listed

@@ -502,23 +502,37 @@ channels of a column and do not crowd the margins.
    =================  ==============================================  ========================================
    fence              place                                           registers
    =================  ==============================================  ========================================
-   west zone          strip along the west SRAM column                R1, R2 banks of the west tiles
-   middle zone        the gap, below the AXI slave                    R2 banks of the east tiles
+   west ports         full-height strip in the west zone              R1
+   bank 0, bank 1     strip along the west SRAM column, from the      R2 banks of tiles 0 and 1, 2 and 3
+                      middle of the lower tile to the middle of the
+                      upper one, 6 um beyond each
+   bank 2, bank 3     east side of the gap, spans as for banks 0, 1   R2 banks of tiles 4 and 5, 6 and 7
+   config access      the gap between banks 2 and 3                   ``config_access`` with its staging
+                                                                      registers
+   AXI                north end of the gap                            AXI slave
    east zone          strip along the east tiles                      ``key_egress``
    west column        strip along the west SRAM column's pin edge     column register of tiles 0 to 3
    east column        strip along the east SRAM column's pin edge     column register of tiles 4 to 7
-   config access      top of the gap, beside tile 0                   ``config_access`` with its staging
-                                                                      registers
-   AXI                the gap, below ``config_access``                AXI slave
+   compare            1.8 um strip beside the column register, level  BIST compare registers of one SRAM
+                      with the SRAM's read data pins (one an SRAM)
    south margin       centred between the SRAM columns' pin edges     test and BIST controllers
    =================  ==============================================  ========================================
 
-Each column register stands in a 2.16 um strip as tall as the rows, next to
-its SRAMs' pins, with its row select in the rest of the channel. Each bit
-takes the read data of four SRAMs and drives their write data, so the bits
-spread over the column's height and only 32-bit buses run to
-``config_access``, which stands between the two columns at the north end of
-the middle zone with the AXI slave below it.
+No fence is narrower than 1.8 um, so that the legalizer finds a site for
+every register. Each column register stands in a 2.16 um strip as tall as
+the rows, next to its SRAMs' pins, with its row select in the rest of the
+channel. Each bit takes the read data of four SRAMs and drives their write
+data, so the bits spread over the column's height and only 32-bit buses run
+to ``config_access``, which stands between the two columns in the middle of
+the gap, between the east R2 banks.
+
+Each R2 bit feeds the same field pin of two tiles, one above the other. With
+one driver for both, the shortest tree runs its vertical trunk along the
+tiles' pin edge, in the channel that the SRAM pins fill. After global
+placement each bit therefore gets one driver for each tile, placed beside
+the cell that feeds it in the bank's fence and kept by dont_touch, so that
+each field pin has a two-pin net whose vertical run the global router can
+lay in the zone, the gap or over the SRAM (run record R09).
 
 Each SRAM (33.25 x 46.8 um, pins on its left edge on M4) stands beside its
 own tile's west edge, mirrored (MY) so that its pins face the tile, with its

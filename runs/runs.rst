@@ -38,4 +38,10 @@ the level, macros left out.
                (flow)
    R08  top    sign-off FAIL        -16.5   -82.7     -7.0   15.1%     612     6,393     ``r08-top-crowding-and-hold-cells``
                                                                        shorts
+   R09  top    global route,        n/a     n/a       n/a    16.3%     n/a     n/a       ``r09-top-field-banks-and-drivers``
+               probe: bank fences
+   R09  top    route, unclosed      -68.4   -614.5    +3.1   14.2%     13,456  6,127     ``r09-top-field-banks-and-drivers``
+               (flow)
+   R09  top    sign-off OPEN        -58.7   -503.2    -0.8   14.2%     729     6,127       ``r09-top-field-banks-and-drivers``
+                                                                       shorts
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================

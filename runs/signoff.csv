@@ -19,17 +19,17 @@ keygen_top,bench_cycles,3000
 keygen_top,bench_headers_per_cycle,1
 keygen_top,bench_window_end_ns,10736.1
 keygen_top,bench_window_start_ns,8589.78
-keygen_top,cell_area_um2,6392.64
+keygen_top,cell_area_um2,6127.48
 keygen_top,core_area_um2,82560.5
 keygen_top,die_area_um2,83190.5
 keygen_top,excepted_endpoints,7774
 keygen_top,exceptions,30
-keygen_top,hold_slack_ns,-0.00702
+keygen_top,hold_slack_ns,-0.000791
 keygen_top,max_delays_ns,4.642
 keygen_top,period_ns,0.714
-keygen_top,power_mw,128.504
-keygen_top,setup_slack_ns,-0.016517
+keygen_top,power_mw,128.506
+keygen_top,setup_slack_ns,-0.058693
 keygen_top,synth_cells,17049
 keygen_top,throughput_gpps,1.40056
 keygen_top,timed_endpoints,67978
-keygen_top,wire_length_um,1.46409e+06
+keygen_top,wire_length_um,1.45492e+06

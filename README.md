@@ -8,14 +8,14 @@ hardened key-builder tiles, each with its own 64 x 256 profile SRAM, sit under
 one top with an AXI4-Lite slave, memory BIST and a staggered-phase scan
 controller. It is built in ASAP7 for 1.4 GHz at SS (0.63 V, 100 C).
 
-![Routed top: eight tiles in two columns, each SRAM mirrored beside its tile](runs/images/keygen_top_routed_r08.png)
+![Routed top: eight tiles in two columns, each SRAM mirrored beside its tile](runs/images/keygen_top_routed_r09.png)
 
-The picture is the routed top of run R08 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
+The picture is the routed top of run R09 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS on its final
 layout (run R07). The top has a final database, DEF and GDS, but its
-detailed route does not close (every net is connected, and 39,192 router
-violations are left when the router stops, run R08), so its sign-off fails. Every miss is listed in
+detailed route does not close (every net is connected, and 13,456 router
+violations are left when the router stops, run R09), so its sign-off fails. Every miss is listed in
 `signoff/pending` and below.
 
 The RTL is frozen at commit 5fb7ef1, the last commit that changed `rtl/`.
@@ -27,7 +27,7 @@ um (5,105 um2), as derived in section 12.2 of the specification.
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-in run R07 (tile) and run R08 (top). "Sign-off" figures come from
+in run R07 (tile) and run R09 (top). "Sign-off" figures come from
 the sign-off command on the final layouts, "flow" figures from the layout
 flow's own timing, and "own" figures from the project's scripts.
 
@@ -35,20 +35,20 @@ flow's own timing, and "own" figures from the project's scripts.
 |---|---|---|---|---|
 | Throughput | 1.0 header a cycle, 1.34 Gpps | 1.0 a cycle at 1.4 GHz (1.40 Gpps), testbench | same | met |
 | Latency, west to east | fixed, at most 11 cycles | 3 edges in the tile | 7 cycles, every profile | met |
-| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | -16.5 ps func, -14.0 ps mbist (sign-off, unclosed route) | top miss |
-| Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | met at FF in every mode (+4.4 ps); -7.0 ps at SS shift (sign-off) | top miss |
-| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +553.3 ps (sign-off) | met |
-| Flat timing across the hierarchy | 0 ps or better | | final netlists, top wires extracted as drawn on the unclosed route: setup -16.5 ps func and -12.4 ps mbist at SS, hold -7.0 ps shift at SS, hold at FF met (own) | top miss |
-| Routing | no violation, no open | 0 violations (sign-off) | 39,192 router violations, no open net; at sign-off 44,824 violations (routing) and 612 shorts (LVS) | top miss |
-| SLVT share | at most 28% of instances | 8.6% (own) | 11.1% (own) | met |
-| Hold buffers | under 7% of cell area | 4.53% (own) | 11.32% (own) | top miss |
-| Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 31.4% | met |
+| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | -58.7 ps func and mbist, a core reset path (sign-off, unclosed route) | top miss |
+| Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | met at SS in every mode and at FF in func and mbist (+4.4 ps); -0.8 ps at FF shift, two scan inputs (sign-off) | top miss |
+| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +555.8 ps (sign-off) | met |
+| Flat timing across the hierarchy | 0 ps or better | | final netlists, top wires extracted as drawn on the unclosed route: setup -59.85 ps func and mbist at SS, hold -0.35 ps shift at FF, hold at SS met (own) | top miss |
+| Routing | no violation, no open | 0 violations (sign-off) | 13,456 router violations, no open net; at sign-off 15,861 violations (routing), 729 shorts (LVS) and 2,752 DRC markers | top miss |
+| SLVT share | at most 28% of instances | 8.6% (own) | 10.0% (own) | met |
+| Hold buffers | under 7% of cell area | 4.53% (own) | 5.79%, 4,745 cells (own) | met |
+| Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 30.2% | met |
 | Top channels | at most 12 um | | widest 11.95 um (own) | met |
-| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 2.91% VDD and 2.51% VSS against 2.0%, shift 2.05% VDD, at the clock buffers of the middle gap's north end, with each tile at its functional 4.58 mW (sign-off); grid alone at 1.25 x estimate 2.98% VSS against 2.5% (own) | top miss |
+| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 2.11% VDD against 2.0% (VSS 1.92%), at a clock buffer in the gap by `config_access`; shift 1.55% VDD and 1.38% VSS; each tile at its functional 4.58 mW (sign-off); grid alone at 1.25 x estimate 2.98% VSS against 2.5% (own) | top miss |
 | Scan chains | 40, balanced within 5% | 5 chains shift (own) | 40 chains of 692 to 694, 0.29%; all shift in the final netlists (own) | met |
 | Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault fails only its SRAM (own) | met |
 | Known outputs after reset | no X on a control output | | none in 204 samples through reset release and idle, nor in the 1,647 of the whole run (own) | met |
-| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.5 mW func, 110.8 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
+| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.5 mW func, 110.9 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 26 of 30, 18 of 20 (sign-off `mutants`, CI run) | met |
 | Coverage | 90% lines and branches | 100% and 100% | passes (sign-off) | met |
 
@@ -99,33 +99,31 @@ run the whole sign-off of each level; only SIGNOFF PASS is signed off.
 
 ## Open items
 
-- The top's detailed route does not close. After the channels were widened
-  toward the 12 um limit and the column registers spread along their SRAM
-  columns, global routing is still 15.1% of the die over capacity. With
-  fewer hold cells the router now connects every net and stops at 39,192
-  violations (R08, 84,205 and two open nets in R07). The crowded places are
-  the middle gap's west edge where the row channels meet it, and the pin
-  edges of both SRAM columns, where 775 SRAM pins and 801 tile pins face
-  each other across 11.9 um. A probe with channels about 16 um wide, beyond
-  the 12 um limit, left 8.8% over and 5,260 router violations (R07), and a
-  probe that fenced the SRAM-edge logic moved the read data out of the row
-  channels but let the field bus's buffers take its place (R08). Closing the
-  route needs more room than the channel limit gives or fewer wires there,
-  which is a floorplan or architecture decision.
-- Top timing on that unclosed route misses setup by 16.5 ps (func, AXI
-  request to the command profile of `config_access`) and 14.0 ps (mbist),
-  and hold by 7.0 ps at SS in shift (a scan input of an R2 bank). Hold at FF
-  is met in every mode. The flow's own timing still sees -93.2 ps at the
-  enable of a field port clock gate near the tree root.
-- The top's hold cells take 11.32% of its cell area against 7% (14.62% in
-  R07). The HB delay cells now pad hold after the tree and in the shift
-  mode, but the global-route stage's own repair still adds about 4,400
-  BUFx2 and BUFx4. Most pad the field port registers and the R2 scan
-  inputs, on the skew that the tree and global-route estimates give. On
-  the routed layout the field port registers' clock is within 7 ps (SS) and
-  16 ps (FF) of the port budgets' reference register, and they keep about
-  60 ps of hold slack at FF behind their delay cells (R08). Taking out the
-  padding that the routed layout does not need is the next step.
+- The top's detailed route does not close. The router connects every net
+  and stops at 13,456 violations (R09; 39,192 in R08, 84,205 and two open
+  nets in R07), with global routing 14.2% of the die over capacity. R09
+  fenced each R2 bank between its two tiles and gave each tile its own field
+  driver, which took the field bus's vertical trunks out of the channels
+  between the SRAM columns and their tiles. What is left sits where the row
+  channels meet the east SRAM column's channel to its tiles (10,101 of the
+  13,456), beside the tiles' read data pins: there the west tiles' keys
+  cross the channel's vertical SRAM read and write buses. A probe with
+  channels about 16 um wide, beyond the 12 um limit, left 5,260 router
+  violations (R07). The router rests on its own when its count stops
+  falling, so more passes do not close the route (R09).
+- Top timing on that unclosed route misses setup by 58.7 ps in func and
+  mbist, on the core reset's path to the level valids of tile 1, where the
+  global-route stage's hold repair put five BUFx2 and an HB1 cell ahead of
+  the reset's fan-out, and hold by 0.8 ps at FF in shift (two scan inputs).
+  Hold at SS is met in every mode. The flow's own timing sees -68.4 ps on
+  the same reset path.
+- No repair runs on the routed top: on an unclosed route the router rests,
+  and the post-route repair changed nothing (R08). The slew misses (55 pins,
+  most on one inverter's net and on the scan-out channel selects) and the
+  shift pad over its load limit stay until the route closes.
+- The top's functional drop is 2.11% on VDD against 2.0%, at a clock buffer
+  in the gap at the north end of `config_access` (2.91% in R08, before
+  `config_access` moved to the middle of the gap). The shift drop is within.
 - The grid-only drop run at 1.25 times the estimate gives 2.98% on VSS
   against the top's 2.5% on the wider die with 17 VSS bumps (2.47% before).
 - The flow's extraction refuses the unclosed top route and writes no
