@@ -164,7 +164,12 @@ Table 3 compares the top's figures with those of R08.
 The worst setup path at sign-off runs from the core reset synchronizer
 through five BUFx2 and an HB1 delay cell, which the global-route stage's
 hold repair put ahead of the reset's fan-out, to the level valids of tile 1
-in the east zone. Of the 55 slew misses, 20 are pins of twelve gates on one
+in the east zone. Read on the routed layout with extracted wires in func and
+mbist, every hold path through those six cells keeps at least 74.8 ps of
+slack at FF (``u_config_access.command_armed``) and 147.6 ps at SS, so the
+padding rests on the global route's estimates, and taking it out by an ECO
+on the routed database would give back about 60 ps on the failing path.
+Shift mode was not read this way. Of the 55 slew misses, 20 are pins of twelve gates on one
 net that an INVx1 drives across the die and 20 are the scan-out channel
 selects. The drop now peaks at a clock buffer in the gap at the north end
 of ``config_access``, 14.8 mV on VDD, and the shift drop is within the

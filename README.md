@@ -116,7 +116,9 @@ run the whole sign-off of each level; only SIGNOFF PASS is signed off.
   global-route stage's hold repair put five BUFx2 and an HB1 cell ahead of
   the reset's fan-out, and hold by 0.8 ps at FF in shift (two scan inputs).
   Hold at SS is met in every mode. The flow's own timing sees -68.4 ps on
-  the same reset path.
+  the same reset path. On the routed layout the hold paths through those
+  six cells keep at least 74.8 ps of slack at FF in func and mbist, so an
+  ECO that takes them out would give back about 60 ps (R09).
 - No repair runs on the routed top: on an unclosed route the router rests,
   and the post-route repair changed nothing (R08). The slew misses (55 pins,
   most on one inverter's net and on the scan-out channel selects) and the
