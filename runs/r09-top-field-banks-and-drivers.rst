@@ -169,7 +169,13 @@ mbist, every hold path through those six cells keeps at least 74.8 ps of
 slack at FF (``u_config_access.command_armed``) and 147.6 ps at SS, so the
 padding rests on the global route's estimates, and taking it out by an ECO
 on the routed database would give back about 60 ps on the failing path.
-Shift mode was not read this way. Of the 55 slew misses, 20 are pins of twelve gates on one
+Shift mode was not read this way. A probe on a copy of the final database
+removed those six cells with OpenROAD's ``remove_buffers`` inside an
+incremental global route and ran the detailed router again: it went on
+after the edit, left 11,775 violations in place of 13,456, and the
+sign-off's slack check on that layout gave -47.5 ps setup (AXI write
+request to ``config_access.select_identity``, 23 endpoints, -261 ps in all)
+with hold unchanged. The probe is not part of the flow. Of the 55 slew misses, 20 are pins of twelve gates on one
 net that an INVx1 drives across the die and 20 are the scan-out channel
 selects. The drop now peaks at a clock buffer in the gap at the north end
 of ``config_access``, 14.8 mV on VDD, and the shift drop is within the
@@ -194,5 +200,5 @@ in shift at FF.
   (10,101 of 13,456 at x 200 to 230 um).
 - The probes of section 3 that were routed in detail ran at other thread
   counts than the build.
-- No repair was run on the routed database: on an unclosed route the
-  router rests, and the post-route repair changed nothing in R08.
+- No repair is part of the flow on the routed database: the post-route
+  repair changed nothing in R08, and the ECO of section 4 was a probe only.

@@ -117,12 +117,14 @@ run the whole sign-off of each level; only SIGNOFF PASS is signed off.
   the reset's fan-out, and hold by 0.8 ps at FF in shift (two scan inputs).
   Hold at SS is met in every mode. The flow's own timing sees -68.4 ps on
   the same reset path. On the routed layout the hold paths through those
-  six cells keep at least 74.8 ps of slack at FF in func and mbist, so an
-  ECO that takes them out would give back about 60 ps (R09).
-- No repair runs on the routed top: on an unclosed route the router rests,
-  and the post-route repair changed nothing (R08). The slew misses (55 pins,
-  most on one inverter's net and on the scan-out channel selects) and the
-  shift pad over its load limit stay until the route closes.
+  six cells keep at least 74.8 ps of slack at FF in func and mbist. A probe
+  ECO that removed them gave -47.5 ps setup and left 11,775 router
+  violations in place of 13,456 (R09); it is not yet a stage of the flow.
+- No repair runs on the routed top yet: the post-route repair changed
+  nothing on the unclosed route (R08). The slew misses (55 pins, most on
+  one inverter's net and on the scan-out channel selects) and the shift pad
+  over its load limit stay open until an ECO stage on the routed database
+  takes them on.
 - The top's functional drop is 2.11% on VDD against 2.0%, at a clock buffer
   in the gap at the north end of `config_access` (2.91% in R08, before
   `config_access` moved to the middle of the gap). The shift drop is within.
