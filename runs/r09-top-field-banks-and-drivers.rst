@@ -175,7 +175,14 @@ incremental global route and ran the detailed router again: it went on
 after the edit, left 11,775 violations in place of 13,456, and the
 sign-off's slack check on that layout gave -47.5 ps setup (AXI write
 request to ``config_access.select_identity``, 23 endpoints, -261 ps in all)
-with hold unchanged. The probe is not part of the flow. Of the 55 slew misses, 20 are pins of twelve gates on one
+with hold unchanged. A second probe read every hold cell's worst hold slack
+at its output in func, shift and mbist at both corners (``get_property
+slack_min`` on the routed database with extracted wires) and removed, in
+each chain of hold cells, as many cells as leave 15 ps of that slack: 2,233
+of the 4,745 (1,352 HB1xp67, 490 BUFx2). The router then left 11,101
+violations, and the slack check gave setup -13.8 ps in func and -28.0 ps in
+mbist, hold -2.7 ps at FF in func and mbist (three field port registers)
+and -0.9 ps at FF in shift. Neither probe is part of the flow. Of the 55 slew misses, 20 are pins of twelve gates on one
 net that an INVx1 drives across the die and 20 are the scan-out channel
 selects. The drop now peaks at a clock buffer in the gap at the north end
 of ``config_access``, 14.8 mV on VDD, and the shift drop is within the

@@ -119,7 +119,10 @@ run the whole sign-off of each level; only SIGNOFF PASS is signed off.
   the same reset path. On the routed layout the hold paths through those
   six cells keep at least 74.8 ps of slack at FF in func and mbist. A probe
   ECO that removed them gave -47.5 ps setup and left 11,775 router
-  violations in place of 13,456 (R09); it is not yet a stage of the flow.
+  violations in place of 13,456, and a probe that removed 2,233 of the 4,745
+  hold cells by their routed hold slack gave 11,101 violations, setup
+  -13.8 ps (func) and -28.0 ps (mbist) and hold -2.7 ps at FF (R09). An ECO
+  stage of this kind is not yet part of the flow.
 - No repair runs on the routed top yet: the post-route repair changed
   nothing on the unclosed route (R08). The slew misses (55 pins, most on
   one inverter's net and on the scan-out channel selects) and the shift pad
