@@ -32,7 +32,7 @@
    "rtl/clock_inv.sv",
    "rtl/sram_64x256.sv",
    "rtl/profile_memory.sv",
-   "rtl/column_register.sv",
+   "rtl/word_register.sv",
    "rtl/field_ingress.sv",
    "rtl/config_access.sv",
    "rtl/axi_slave.sv",

@@ -382,17 +382,20 @@ Each reset passes through its own two-flop ``reset_sync`` on its own clock
 (``rst_n`` on ``clk``, ``axi_rst_n`` on ``axi_clk``, ``test_rst_n`` on
 ``test_clk``). Assertion and release are both synchronized. Count the first
 rising edge of the domain's clock that samples the pin at its new level as
-edge 0. The registers of that domain are then reset from edge 2 while the
-reset is asserted, and after a release they run normally from edge 2. The
-tile logic follows the core reset one cycle later, because the tile registers
-its reset (section 3). A reset must be held low for at least eight cycles of
+edge 0. The registers of the AXI and test domains are then reset from edge 2
+while the reset is asserted, and after a release they run normally from
+edge 2. The core domain's registers take the reset through one more
+register in each zone, so they are reset from edge 3 and run normally from
+edge 3 after a release. The tile logic follows the core reset one cycle later
+again, because the tile registers its reset (section 3). A reset must be held low for at least eight cycles of
 its clock. With a shorter core reset, a transfer accepted in the window below
 can reach the configuration access after the reset has ended and be served
-normally. In ``test_mode`` the synchronizers are bypassed and each pin drives
-its domain's reset directly.
+normally. In ``test_mode`` the synchronizers are bypassed, so each pin drives its
+domain's reset directly, and the core reset still passes the zone registers,
+from edge 1.
 
 ``fld_valid`` is ignored during a core reset, and after a core release the
-header sampled at edge 2 is the first one accepted. ``s_axi_awready``,
+header sampled at edge 3 is the first one accepted. ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` are low during an AXI reset, and after
 an AXI release the first access is served normally. The slave samples the
 synchronized core reset on its own clock, so during a core reset the readies

@@ -57,9 +57,9 @@ alternate.
 
 In shift, the group A clock mux and the AXI clock mux give ``shift_a`` to group
 A, which contains tiles 0 to 3, their SRAM wrappers, the top registers of the
-west zone, the west column register, ``config_access`` and the AXI slave. The group
+west zone, the word registers of the west SRAMs, ``config_access`` and the AXI slave. The group
 B clock mux gives ``shift_b`` to group B, which contains tiles 4 to 7, their
-SRAM wrappers, the east R2 banks, the east column register, ``key_egress`` and the
+SRAM wrappers, the east R2 banks, the word registers of the east SRAMs, ``key_egress`` and the
 south margin. The stitch finds the group
 of each register by tracing its clock back to its clock mux.
 

@@ -52,7 +52,7 @@ Table 1 lists the units with their planned size.
    tile   pipeline                    input, crossbar, encode and output registers        1,700 flops
    top    ``field_ingress``           west port registers and distribution registers      2,600 flops
    top    ``profile_memory`` (8)      SRAM wrapper, access mux, BIST compare              8 x 600 cells
-   top    ``column_register`` (2)     staging copy and read capture of one SRAM column    2 x 256 flops
+   top    ``word_register`` (8)       staging copy and read capture of one SRAM           8 x 288 flops
    top    ``config_access``           indirect SRAM access, tile config bus               2,000 cells
    top    ``axi_slave``               AXI4-Lite slave and address decode                  3,000 cells
    top    ``mbist_controller``        March C- over the SRAMs in parallel                 800 cells
@@ -252,16 +252,19 @@ all eight SRAMs in the next cycle and the traffic has no backpressure. A word
 is written whole. A header that is captured in R1 before that cycle reads the
 old word, and one captured after it reads the new word. With a header in
 every cycle the command waits without bound and the status shows it busy.
-Each SRAM column has its own copy of the staging word in a column register
-beside its SRAMs, which drives their write data. ``config_access`` passes
-every staging write on to both column registers a cycle later, 32 bits at a
-time. A read command's word is captured by the column register of the
-tile's column at the edge after the SRAM read and is then copied 32 bits a
-cycle into the staging registers and the other column, so only 32-bit buses
-cross the tile columns. BUSY clears once all eight words are copied, ten
-edges after the SRAM read. Once the SRAM has been read, the copy runs to its
-end through a reset of either domain alone, so the staging registers and
-both column copies stay equal.
+Each SRAM has its own copy of the staging word in a word register beside
+its pins, which drives its write data. ``config_access`` passes every staging
+write on to all eight word registers a cycle later, 32 bits at a time, over
+one broadcast stage bus. A read command's word is captured by the word
+register of the addressed SRAM at the edge after the SRAM read and is then
+copied 32 bits a cycle into the staging registers and the other word
+registers. Only the selected word register drives its readout, and the four
+readouts of an SRAM column are ORed into one 32-bit bus, so only 32-bit buses
+run along the SRAM columns and across the tile columns. BUSY clears once all
+eight words are copied, ten edges after the SRAM read, as before the word
+registers replaced the two column registers. Once the SRAM has been read,
+the copy runs to its end through a reset of either domain alone, so the
+staging registers and every word register stay equal.
 The line rate (1.34 Gpps at 1.4 GHz) leaves at least 4% of cycles free.
 
 Staging writes are refused while a command is pending, and the staging
@@ -313,8 +316,8 @@ wrappers select ``clk`` or a shift phase under ``test_mode``, and a third
 gives the AXI registers ``shift_a`` in test mode.
 
 Group A (``shift_a``) contains tiles 0 to 3, their SRAMs, R1, the west R2
-banks, the west column register and ``config_access``. Group B (``shift_b``)
-contains tiles 4 to 7, their SRAMs, the east R2 banks, the east column register,
+banks, the word registers of the west SRAMs and ``config_access``. Group B (``shift_b``)
+contains tiles 4 to 7, their SRAMs, the east R2 banks, the word registers of the east SRAMs,
 ``key_egress`` and ``mbist_controller``. The egress registers of the tiles named by the top parameter ``EGRESS_GROUP_A`` (tiles 0 and 1 by
 default) run on group A instead, which brings the two groups' top flop counts
 within 5% (2,950 and 2,966 flops at eight tiles, counting the AXI registers
@@ -402,7 +405,13 @@ assertion and release. The core and AXI reset synchronizers sit on the raw
 ``clk`` and ``axi_clk`` pins, ahead of the clock muxes, and are not scan
 flops. In test mode every synchronizer is bypassed, so the tester controls
 reset. The synchronized reset is a plain synchronous input to the registers
-of its domain, because no ASAP7 scan flop has an asynchronous reset. Each
+of its domain, because no ASAP7 scan flop has an asynchronous reset. The
+synchronized core reset is registered once more in each zone (the field
+ingress, ``config_access`` with the AXI slave's sample of it, the BIST
+controller, the valid delay line, each tile with its SRAM, and each tile's
+egress registers), so that no net has to carry it across the die within one
+cycle. Every copy is one register deep and is a scan flop, so every zone
+leaves reset at the same edge, one edge after the synchronizer. Each
 reset can be applied alone while the others run. A core reset clears the
 valids and the tile configuration and drops a pending command. An AXI reset
 clears the slave and leaves the core running. A test reset clears the phase
@@ -476,11 +485,11 @@ for a tile of width W.
    =====================  ============  ===============================================
    west zone              12            R1, R2 banks of the west tiles
    west SRAM column       33.25         SRAMs of tiles 0 to 3
-   channel                11.9          column register of tiles 0 to 3
+   channel                11.9          word registers of SRAMs 0 to 3
    west tiles             W             tiles 0 to 3
    gap                    11            R2 banks of the east tiles, ``config_access``, AXI slave
    east SRAM column       33.25         SRAMs of tiles 4 to 7
-   channel                11.9          column register of tiles 4 to 7
+   channel                11.9          word registers of SRAMs 4 to 7
    east tiles             W             tiles 4 to 7
    east zone              12            ``key_egress``
    =====================  ============  ===============================================
@@ -511,20 +520,21 @@ channels of a column and do not crowd the margins.
                                                                       registers
    AXI                north end of the gap                            AXI slave
    east zone          strip along the east tiles                      ``key_egress``
-   west column        strip along the west SRAM column's pin edge     column register of tiles 0 to 3
-   east column        strip along the east SRAM column's pin edge     column register of tiles 4 to 7
-   compare            1.8 um strip beside the column register, level  BIST compare registers of one SRAM
-                      with the SRAM's read data pins (one an SRAM)
+   word 0 to word 7   strip in the channel beside each SRAM's pins,   word register and BIST compare of
+                      as tall as the SRAM                             that SRAM
    south margin       centred between the SRAM columns' pin edges     test and BIST controllers
    =================  ==============================================  ========================================
 
 No fence is narrower than 1.8 um, so that the legalizer finds a site for
-every register. Each column register stands in a 2.16 um strip as tall as
-the rows, next to its SRAMs' pins, with its row select in the rest of the
-channel. Each bit takes the read data of four SRAMs and drives their write
-data, so the bits spread over the column's height and only 32-bit buses run
-to ``config_access``, which stands between the two columns in the middle of
-the gap, between the east R2 banks.
+every register. Each word register stands in a strip as tall as its SRAM,
+2 um from the SRAM's pins, so that each bit's read and write data wires cross
+only the channel. Until run record R10 the two SRAM columns each had one
+column register whose bits took the read data of four SRAMs and drove their
+write data, which put 256-bit buses along the whole column and 10,101 of the
+13,456 router violations of R09 at the junctions of the row channels with the
+east SRAM column's channel. The BIST compare registers share the word
+register's fence. A compare fence of their own, level with the read data
+pins, raised the router's count to 23,003 in a probe of R09.
 
 Each R2 bit feeds the same field pin of two tiles, one above the other. With
 one driver for both, the shortest tree runs its vertical trunk along the
@@ -532,7 +542,11 @@ tiles' pin edge, in the channel that the SRAM pins fill. After global
 placement each bit therefore gets one driver for each tile, placed beside
 the cell that feeds it in the bank's fence and kept by dont_touch, so that
 each field pin has a two-pin net whose vertical run the global router can
-lay in the zone, the gap or over the SRAM (run record R09).
+lay in the zone, the gap or over the SRAM (run record R09). Each R1 bit in
+turn feeds both east banks, so it gets one trunk driver in the gap, level
+with its R1 register and kept by dont_touch, from which the branches to
+banks 2 and 3 run in the gap. The field bus of the east tiles then crosses
+the west column once, as 512 trunks, instead of as 1,024 nets.
 
 Each SRAM (33.25 x 46.8 um, pins on its left edge on M4) stands beside its
 own tile's west edge, mirrored (MY) so that its pins face the tile, with its

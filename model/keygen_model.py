@@ -408,6 +408,8 @@ class KeygenTop:
 
         # reset synchronizers, 0 = asserted
         self.core_sync = [0, 0]
+        # zone copies of the synchronized core reset, one register deep
+        self.core_copy = 0
         self.axi_sync = [0, 0]
 
         # field ingress
@@ -472,9 +474,12 @@ class KeygenTop:
     # -------------------------------------------------------------------------
 
     def core_reset(self, ins):
+        return int(not self.core_copy)
+
+    def core_synchronized(self, ins):
         if ins["test_mode"]:
-            return int(not ins["rst_n"])
-        return int(not self.core_sync[1])
+            return ins["rst_n"]
+        return self.core_sync[1]
 
     def axi_reset(self, ins):
         if ins["test_mode"]:
@@ -557,6 +562,7 @@ class KeygenTop:
 
         # reset synchronizers
         later.set(self, "core_sync", [ins["rst_n"], self.core_sync[0]])
+        later.set(self, "core_copy", self.core_synchronized(ins))
         if axi_edge:
             later.set(self, "axi_sync", [ins["axi_rst_n"], self.axi_sync[0]])
 
@@ -586,6 +592,7 @@ class KeygenTop:
         for sram in self.srams:
             sram.rd_out = None
         self.core_sync = [ins["rst_n"], ins["rst_n"]]
+        self.core_copy = ins["rst_n"]
         self.axi_sync = [ins["axi_rst_n"], ins["axi_rst_n"]]
 
     # -------------------------------------------------------------------------

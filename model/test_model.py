@@ -429,10 +429,10 @@ def test_readies_low_in_core_reset():
     bench = Bench()
     bench.reset()
     outs = [bench.cycle(rst_n=0) for _ in range(4)]
-    assert [o["s_axi_awready"] for o in outs] == [1, 1, 0, 0]
-    assert [o["s_axi_arready"] for o in outs] == [1, 1, 0, 0]
-    outs = [bench.cycle() for _ in range(3)]
-    assert [o["s_axi_wready"] for o in outs] == [0, 0, 1]
+    assert [o["s_axi_awready"] for o in outs] == [1, 1, 1, 0]
+    assert [o["s_axi_arready"] for o in outs] == [1, 1, 1, 0]
+    outs = [bench.cycle() for _ in range(4)]
+    assert [o["s_axi_wready"] for o in outs] == [0, 0, 0, 1]
 
 
 def test_access_in_flight_at_core_reset():
@@ -468,6 +468,7 @@ def test_reset_latency_and_first_header():
     release = bench.model.cycle
     bench.cycle(fld_valid=1, fld_data=RAMP)
     bench.cycle(fld_valid=1, fld_data=RAMP)
+    bench.cycle(fld_valid=1, fld_data=RAMP)
     first = bench.model.cycle
     bench.cycle(fld_valid=1, fld_data=RAMP)
     for _ in range(9):
@@ -486,7 +487,7 @@ def test_bist_pass_and_stuck_bit():
         bench.hold = {"mbist_mode": 1}
         while True:
             out = bench.cycle()
-            if bench.model.core_sync[1]:
+            if bench.model.core_copy:
                 break
         start = bench.model.cycle
         done_at = None

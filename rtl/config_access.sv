@@ -29,12 +29,12 @@ module config_access #(
   output logic                  command_write,
   output logic [5:0]            command_profile,
 
-  // column registers, west first
+  // word registers, readouts by SRAM column, west first
   output logic [3:0]            stage_strobe,
   output logic [2:0]            stage_index,
   output logic [31:0]           stage_data,
-  output logic [1:0]            capture,
-  output logic [1:0]            capture_row,
+  output logic                  capture,
+  output logic [TILES-1:0]      readout_select,
   output logic [2:0]            readout_index,
   input  logic [2*32-1:0]       readout_data,
 
@@ -108,7 +108,7 @@ module config_access #(
   logic [31:0]      copied_word;
   logic             busy;
 
-  assign copy_busy = (capture != 2'b00) | copy_active | copy_load;
+  assign copy_busy = capture | copy_active | copy_load;
   assign busy      = pending | copy_busy;
 
   assign status_word  = {8'h00, mbist_fail, 7'h00, mbist_done, 6'h00, aborted, busy};
@@ -248,15 +248,16 @@ module config_access #(
   // ---------------------------------------------------------------------------
   // Read copy
   // ---------------------------------------------------------------------------
-  // A read's word is captured by its column register at the edge after the
-  // SRAM's, then copied 32 bits a cycle into DATA and the other column, so
-  // that only 32-bit buses cross the tile columns. Once the SRAM has been
-  // read the copy runs to the end through a reset of either domain alone,
-  // which keeps DATA and both column copies equal.
+  // A read's word is captured by the word register beside its SRAM at the
+  // edge after the SRAM's, then copied 32 bits a cycle into DATA and every
+  // other word register, so that only 32-bit buses run along the SRAM
+  // columns. Once the SRAM has been read the copy runs to the end through a
+  // reset of either domain alone, which keeps DATA and every word register
+  // equal.
   always_ff @(posedge clk) begin
     if (!rst_n && !axi_rst_n) begin
-      capture         <= '0;
-      capture_row     <= 2'd0;
+      capture         <= 1'b0;
+      readout_select  <= '0;
       copy_column     <= 1'b0;
       copy_active     <= 1'b0;
       copy_index      <= 3'd0;
@@ -264,14 +265,14 @@ module config_access #(
       copy_load_index <= 3'd0;
     end
     else begin
-      capture <= '0;
+      capture <= 1'b0;
       if (execute && !command_write) begin
-        capture[command_tile[2]] <= 1'b1;
-        capture_row              <= command_tile[1:0];
-        copy_column              <= command_tile[2];
+        capture        <= 1'b1;
+        readout_select <= TILES'(1) << command_tile;
+        copy_column    <= command_tile[2];
       end
 
-      if (capture != 2'b00) begin
+      if (capture) begin
         copy_active <= 1'b1;
         copy_index  <= 3'd0;
       end
@@ -315,9 +316,9 @@ module config_access #(
   // No reset, so a pending command keeps its word through any reset. An AXI
   // write lands one cycle after it is accepted, from byte enables decoded at
   // acceptance; the slave holds the write data until the response is taken.
-  // Every change of DATA is passed on to both column registers a cycle later.
+  // Every change of DATA is passed on to every word register a cycle later.
   // The stage registers have no reset either, so that a change that reached
-  // DATA always reaches the columns.
+  // DATA always reaches the word registers.
   always_ff @(posedge clk) begin
     for (int word_index = 0; word_index < 8; word_index++) begin
       for (int byte_index = 0; byte_index < 4; byte_index++) begin

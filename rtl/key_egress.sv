@@ -34,11 +34,18 @@ module key_egress #(
       assign tile_clock = clock_b;
     end
 
+    // Reset copy of this tile's registers, one edge after the synchronizer
+    // as in every other zone
+    logic tile_rst_n;
+
+    always_ff @(posedge tile_clock)
+      tile_rst_n <= rst_n;
+
     // Level valids load every cycle
     logic [7:0] level_valid;
 
     always_ff @(posedge tile_clock) begin
-      if (!rst_n)
+      if (!tile_rst_n)
         level_valid <= 8'h00;
       else
         level_valid <= tile_level_valid[tile*8 +: 8];

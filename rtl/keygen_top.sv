@@ -88,6 +88,28 @@ module keygen_top #(
   );
 
   // ---------------------------------------------------------------------------
+  // Core reset copies
+  // ---------------------------------------------------------------------------
+  // The synchronized core reset is registered once more in each zone, so
+  // that no one net has to carry it across the die in a cycle. Every copy is
+  // one register deep, so every zone leaves reset at the same edge. The tiles
+  // and the egress registers take their copies below.
+  logic ingress_rst_n;
+  logic access_rst_n;
+  logic bist_rst_n;
+  logic delay_rst_n;
+
+  always_ff @(posedge clock_a) begin
+    ingress_rst_n <= core_rst_n;
+    access_rst_n  <= core_rst_n;
+  end
+
+  always_ff @(posedge clock_b) begin
+    bist_rst_n  <= core_rst_n;
+    delay_rst_n <= core_rst_n;
+  end
+
+  // ---------------------------------------------------------------------------
   // Field ingress (edges 1 and 2)
   // ---------------------------------------------------------------------------
   logic [5:0]           port_profile;
@@ -100,7 +122,7 @@ module keygen_top #(
   ) u_field_ingress (
     .clock_a      (clock_a),
     .clock_b      (clock_b),
-    .rst_n        (core_rst_n),
+    .rst_n        (ingress_rst_n),
     .scan_en      (scan_en),
     .mbist_mode   (mbist_mode),
     .fld_data     (fld_data),
@@ -131,11 +153,12 @@ module keygen_top #(
   logic [3:0]            stage_strobe;
   logic [2:0]            stage_index;
   logic [31:0]           stage_data;
-  logic [1:0]            capture;
-  logic [1:0]            capture_row;
+  logic                  capture;
+  logic [TILES-1:0]      readout_select;
   logic [2:0]            readout_index;
   logic [2*32-1:0]       readout_data;
-  logic [2*256-1:0]      column_word;
+  logic [TILES*32-1:0]   word_readout;
+  logic [TILES*256-1:0]  memory_word;
 
   logic [6:0]            cfg_addr;
   logic [15:0]           cfg_wdata;
@@ -147,7 +170,7 @@ module keygen_top #(
   axi_slave u_axi_slave (
     .clk               (clock_axi),
     .rst_n             (axi_sync_rst_n),
-    .core_rst_n        (core_rst_n),
+    .core_rst_n        (access_rst_n),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),
@@ -179,7 +202,7 @@ module keygen_top #(
     .TILES (TILES)
   ) u_config_access (
     .clk               (clock_a),
-    .rst_n             (core_rst_n),
+    .rst_n             (access_rst_n),
     .axi_rst_n         (axi_sync_rst_n),
     .test_mode         (test_mode),
     .mbist_mode        (mbist_mode),
@@ -201,7 +224,7 @@ module keygen_top #(
     .stage_index       (stage_index),
     .stage_data        (stage_data),
     .capture           (capture),
-    .capture_row       (capture_row),
+    .readout_select    (readout_select),
     .readout_index     (readout_index),
     .readout_data      (readout_data),
     .cfg_addr          (cfg_addr),
@@ -211,42 +234,19 @@ module keygen_top #(
   );
 
   // ---------------------------------------------------------------------------
-  // Column registers
+  // Word readout by SRAM column
   // ---------------------------------------------------------------------------
-  // Each SRAM column keeps its own copy of the staging word beside its SRAMs
-  // and captures their reads, on the clock of its own tiles. Only the 32-bit
-  // stage and readout buses run to config_access.
-  column_register #(
-    .ROWS (GROUP_A_LIMIT)
-  ) u_west_column (
-    .clk           (clock_a),
-    .scan_en       (scan_en),
-    .write_strobe  (stage_strobe),
-    .write_index   (stage_index),
-    .write_data    (stage_data),
-    .capture       (capture[0]),
-    .row           (capture_row),
-    .read_data     (read_data[0 +: GROUP_A_LIMIT*256]),
-    .readout_index (readout_index),
-    .readout_data  (readout_data[0 +: 32]),
-    .word          (column_word[0 +: 256])
-  );
-
-  column_register #(
-    .ROWS (TILES - GROUP_A_LIMIT)
-  ) u_east_column (
-    .clk           (clock_b),
-    .scan_en       (scan_en),
-    .write_strobe  (stage_strobe),
-    .write_index   (stage_index),
-    .write_data    (stage_data),
-    .capture       (capture[1]),
-    .row           (capture_row),
-    .read_data     (read_data[GROUP_A_LIMIT*256 +: (TILES-GROUP_A_LIMIT)*256]),
-    .readout_index (readout_index),
-    .readout_data  (readout_data[32 +: 32]),
-    .word          (column_word[256 +: 256])
-  );
+  // Only the selected word register drives its readout, so each column's
+  // four readouts are ORed into one 32-bit bus on its way to config_access.
+  always_comb begin
+    readout_data = '0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (tile < GROUP_A_LIMIT)
+        readout_data[0 +: 32]  = readout_data[0 +: 32]  | word_readout[tile*32 +: 32];
+      else
+        readout_data[32 +: 32] = readout_data[32 +: 32] | word_readout[tile*32 +: 32];
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Memory BIST
@@ -260,7 +260,7 @@ module keygen_top #(
 
   mbist_controller u_mbist_controller (
     .clk           (clock_b),
-    .rst_n         (core_rst_n),
+    .rst_n         (bist_rst_n),
     .mbist_mode    (mbist_mode),
     .bist_enable   (bist_enable),
     .bist_write    (bist_write),
@@ -292,9 +292,15 @@ module keygen_top #(
       assign tile_clock = clock_b;
     end
 
+    // Reset copy of the tile and its SRAM
+    logic tile_rst_n;
+
+    always_ff @(posedge tile_clock)
+      tile_rst_n <= core_rst_n;
+
     profile_memory u_memory (
       .clk             (tile_clock),
-      .rst_n           (core_rst_n),
+      .rst_n           (tile_rst_n),
       .test_mode       (test_mode),
       .mbist_mode      (mbist_mode),
       .port_valid      (port_valid),
@@ -302,7 +308,7 @@ module keygen_top #(
       .command_request (command_request[tile]),
       .command_write   (command_write),
       .command_profile (command_profile),
-      .command_data    (column_word[(tile/GROUP_A_LIMIT)*256 +: 256]),
+      .command_data    (memory_word[tile*256 +: 256]),
       .bist_enable     (bist_enable),
       .bist_write      (bist_write),
       .bist_address    (bist_address),
@@ -313,10 +319,26 @@ module keygen_top #(
       .read_data       (read_data[tile*256 +: 256])
     );
 
+    // Each SRAM keeps its own copy of the staging word beside its pins and
+    // captures its own reads, so no 256-bit bus runs along the SRAM columns.
+    word_register u_word (
+      .clk           (tile_clock),
+      .scan_en       (scan_en),
+      .write_strobe  (stage_strobe),
+      .write_index   (stage_index),
+      .write_data    (stage_data),
+      .capture       (capture),
+      .select        (readout_select[tile]),
+      .read_data     (read_data[tile*256 +: 256]),
+      .readout_index (readout_index),
+      .readout_data  (word_readout[tile*32 +: 32]),
+      .word          (memory_word[tile*256 +: 256])
+    );
+
     // Scan ports are stitched at layout
     keygen_tile u_tile (
       .clk             (tile_clock),
-      .rst_n           (core_rst_n),
+      .rst_n           (tile_rst_n),
       .fld_data        (bank_data[(tile/2)*512 +: 512]),
       .fld_valid       (bank_valid[tile/2]),
       .profile_word    (read_data[tile*256 +: 256]),
@@ -340,7 +362,7 @@ module keygen_top #(
   logic [3:0] valid_delay;
 
   always_ff @(posedge clock_b) begin
-    if (!core_rst_n)
+    if (!delay_rst_n)
       valid_delay <= 4'b0000;
     else
       valid_delay <= {valid_delay[2:0], bank_valid[BANKS-1]};

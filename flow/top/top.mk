@@ -15,7 +15,7 @@ TOP_BUILD := build/top
 TOP_RTL := rtl/keygen_top.sv       \
            rtl/field_ingress.sv    \
            rtl/profile_memory.sv   \
-           rtl/column_register.sv  \
+           rtl/word_register.sv  \
            rtl/sram_64x256.sv      \
            rtl/config_access.sv    \
            rtl/axi_slave.sv        \
