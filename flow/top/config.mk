@@ -105,10 +105,12 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # Chains are stitched after global placement, each top segment sized by the
 # tile chain lengths in the placed tile's scan description. Then each R2
-# bit gets a driver for each of its two tiles (field_split.tcl).
+# bit gets a driver for each of its two tiles (field_split.tcl), and each
+# R1 bit one trunk driver in the gap for the east banks (field_trunk.tcl).
 export SCAN_TILE_REPORT      = $(PROJECT_DIR)/build/tile/reports/scan_keygen_tile.csv
 export TOP_SCAN_STITCH       = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export TOP_FIELD_SPLIT       = $(TOP_FLOW_DIR)/field_split.tcl
+export TOP_FIELD_TRUNK       = $(TOP_FLOW_DIR)/field_trunk.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # =============================================================================

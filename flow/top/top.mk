@@ -109,7 +109,8 @@ $(TOP_BUILD)/ir/grid_ir.log: flow/top/bumps.toml flow/top/grid_ir.tcl flow/top/w
 # The chains are stitched after global placement, with the tile chains taken
 # from the tile's scan description.
 TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/top/wire_rc.tcl flow/top/place_repair.tcl flow/top/report_timing.tcl \
-                    flow/common/scan_stitch.tcl flow/top/post_global_place.tcl flow/top/field_split.tcl
+                    flow/common/scan_stitch.tcl flow/top/post_global_place.tcl flow/top/field_split.tcl \
+                    flow/top/field_trunk.tcl
 TOP_SCAN_REPORT  := $(TOP_BUILD)/reports/scan_$(TOP_TOP).csv
 
 .PHONY: place-top

@@ -48,19 +48,17 @@ set patterns {
   bank_2       {u_field_ingress.g_bank?2?.*}
   bank_3       {u_field_ingress.g_bank?3?.*}
   east_zone    {u_key_egress.*}
-  west_column  {u_west_column.*}
-  east_column  {u_east_column.*}
   access       {u_config_access.*}
   axi          {u_axi_slave.*}
   south_margin {u_test_controller.* u_mbist_controller.*}
-  compare_0    {g_tile?0?.u_memory.*}
-  compare_1    {g_tile?1?.u_memory.*}
-  compare_2    {g_tile?2?.u_memory.*}
-  compare_3    {g_tile?3?.u_memory.*}
-  compare_4    {g_tile?4?.u_memory.*}
-  compare_5    {g_tile?5?.u_memory.*}
-  compare_6    {g_tile?6?.u_memory.*}
-  compare_7    {g_tile?7?.u_memory.*}
+  word_0       {g_tile?0?.u_word.* g_tile?0?.u_memory.*}
+  word_1       {g_tile?1?.u_word.* g_tile?1?.u_memory.*}
+  word_2       {g_tile?2?.u_word.* g_tile?2?.u_memory.*}
+  word_3       {g_tile?3?.u_word.* g_tile?3?.u_memory.*}
+  word_4       {g_tile?4?.u_word.* g_tile?4?.u_memory.*}
+  word_5       {g_tile?5?.u_word.* g_tile?5?.u_memory.*}
+  word_6       {g_tile?6?.u_word.* g_tile?6?.u_memory.*}
+  word_7       {g_tile?7?.u_word.* g_tile?7?.u_memory.*}
 }
 
 foreach {zone zone_patterns} $patterns {
@@ -146,23 +144,10 @@ set width [strip_width $area(east_zone) $rows_height $fill]
 set box(east_zone) [list [expr {$east_end + $keep_out}] [$core yMin] \
   [expr {$east_end + $keep_out + $width}] [$core yMax]]
 
-# Column registers: a narrow strip along the pin edge of each SRAM column,
-# as tall as the rows. Each bit's row select takes the read data of all four
-# SRAMs, so the bits spread over the column's height, with the select logic
-# beside them in the rest of the channel. A compact block in the middle of
-# the column left that logic nowhere to go but the row channel east of it,
-# where the west tiles' keys run (global route R07a: 576% at the channel's
-# west end).
-set column_width [expr {round(2.16 * $dbu)}]
-foreach {zone sram_x} [list west_column $west_sram_x east_column $east_sram_x] {
-  set x0 [expr {$sram_x + $sram_width + $keep_out}]
-  set box($zone) [list $x0 $rows_bottom [expr {$x0 + $column_width}] $rows_top]
-}
-
-# BIST compare registers of each SRAM: a narrow strip beside the column
-# register, level with the SRAM's read data pins, so that the compare gates
-# sit at those pins rather than in the row channels.
-set sram_rd_height [expr {round(12.3 * $dbu)}]
+# Word registers: a strip as tall as each SRAM, beside its pins, so that
+# each bit's read and write data cross only the channel. The SRAM's BIST
+# compare registers share it. A compare fence level with the read data pins
+# alone crowded the channel there (probe of R09, 23,003 router violations).
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     regexp {g_tile\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> index
@@ -170,11 +155,11 @@ foreach inst [$block getInsts] {
   }
 }
 foreach index [array names sram_box] {
-  set x0 [expr {[$sram_box($index) xMax] + $keep_out + $column_width + round(0.5 * $dbu)}]
+  set x0 [expr {[$sram_box($index) xMax] + $keep_out}]
   set y0 [$sram_box($index) yMin]
-  set height [expr {min($sram_rd_height, [$sram_box($index) yMax] - $y0)}]
-  set width [strip_width $area(compare_$index) $height $fill]
-  set box(compare_$index) [list $x0 $y0 [expr {$x0 + $width}] [expr {$y0 + $height}]]
+  set y1 [$sram_box($index) yMax]
+  set width [strip_width $area(word_$index) [expr {$y1 - $y0}] $fill]
+  set box(word_$index) [list $x0 $y0 [expr {$x0 + $width}] $y1]
 }
 
 set height [expr {$south_high - [$core yMin]}]
