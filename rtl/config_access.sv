@@ -33,7 +33,7 @@ module config_access #(
   output logic [3:0]            stage_strobe,
   output logic [2:0]            stage_index,
   output logic [31:0]           stage_data,
-  output logic                  capture,
+  output logic [TILES-1:0]      capture,
   output logic [TILES-1:0]      readout_select,
   output logic [2:0]            readout_index,
   input  logic [2*32-1:0]       readout_data,
@@ -99,6 +99,7 @@ module config_access #(
   logic             access_start;
   logic             execute;
 
+  logic             capturing;
   logic             copy_active;
   logic [2:0]       copy_index;
   logic             copy_load;
@@ -108,7 +109,7 @@ module config_access #(
   logic [31:0]      copied_word;
   logic             busy;
 
-  assign copy_busy = capture | copy_active | copy_load;
+  assign copy_busy = capturing | copy_active | copy_load;
   assign busy      = pending | copy_busy;
 
   assign status_word  = {8'h00, mbist_fail, 7'h00, mbist_done, 6'h00, aborted, busy};
@@ -253,10 +254,12 @@ module config_access #(
   // other word register, so that only 32-bit buses run along the SRAM
   // columns. Once the SRAM has been read the copy runs to the end through a
   // reset of either domain alone, which keeps DATA and every word register
-  // equal.
+  // equal. The capture strobe goes to one word register alone, and a single
+  // flag of it keeps BUSY and the copy start off an OR of eight bits.
   always_ff @(posedge clk) begin
     if (!rst_n && !axi_rst_n) begin
-      capture         <= 1'b0;
+      capture         <= '0;
+      capturing       <= 1'b0;
       readout_select  <= '0;
       copy_column     <= 1'b0;
       copy_active     <= 1'b0;
@@ -265,14 +268,16 @@ module config_access #(
       copy_load_index <= 3'd0;
     end
     else begin
-      capture <= 1'b0;
+      capture   <= '0;
+      capturing <= 1'b0;
       if (execute && !command_write) begin
-        capture        <= 1'b1;
+        capture        <= TILES'(1) << command_tile;
+        capturing      <= 1'b1;
         readout_select <= TILES'(1) << command_tile;
         copy_column    <= command_tile[2];
       end
 
-      if (capture) begin
+      if (capturing) begin
         copy_active <= 1'b1;
         copy_index  <= 3'd0;
       end

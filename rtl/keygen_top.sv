@@ -153,7 +153,7 @@ module keygen_top #(
   logic [3:0]            stage_strobe;
   logic [2:0]            stage_index;
   logic [31:0]           stage_data;
-  logic                  capture;
+  logic [TILES-1:0]      capture;
   logic [TILES-1:0]      readout_select;
   logic [2:0]            readout_index;
   logic [2*32-1:0]       readout_data;
@@ -327,7 +327,7 @@ module keygen_top #(
       .write_strobe  (stage_strobe),
       .write_index   (stage_index),
       .write_data    (stage_data),
-      .capture       (capture),
+      .capture       (capture[tile]),
       .select        (readout_select[tile]),
       .read_data     (read_data[tile*256 +: 256]),
       .readout_index (readout_index),

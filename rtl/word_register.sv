@@ -23,10 +23,6 @@ module word_register (
   output logic [255:0] word
 );
 
-  logic load_read;
-
-  assign load_read = capture & select;
-
   // ---------------------------------------------------------------------------
   // Word registers, one clock gate a byte
   // ---------------------------------------------------------------------------
@@ -38,7 +34,7 @@ module word_register (
       logic byte_clock;
       logic [7:0] byte_data;
 
-      assign byte_load = load_read | (write_strobe[byte_index] & (write_index == 3'(word_index)));
+      assign byte_load = capture | (write_strobe[byte_index] & (write_index == 3'(word_index)));
 
       clock_gate u_gate (
         .clk       (clk),
@@ -48,7 +44,7 @@ module word_register (
       );
 
       always_ff @(posedge byte_clock)
-        byte_data <= load_read ? read_data[LOW +: 8] : write_data[byte_index*8 +: 8];
+        byte_data <= capture ? read_data[LOW +: 8] : write_data[byte_index*8 +: 8];
 
       assign word[LOW +: 8] = byte_data;
     end
