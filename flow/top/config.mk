@@ -78,9 +78,12 @@ export DIE_AREA  = 0 0 $(DIE_SIZE)
 export CORE_AREA = $(shell echo $(DIE_SIZE) | awk '{ printf "0.540 0.540 %.3f %.3f", $$1 - 0.54, $$2 - 0.54 }')
 
 # Macros, keep-outs, channels and pins, then the register zones once the
-# scan swap has replaced the flops
+# scan swap has replaced the flops, and a trunk driver for each east field
+# bit (field_trunk.tcl)
 export FOOTPRINT_TCL        = $(TOP_FLOW_DIR)/floorplan.tcl
-export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/zones.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/post_macro_place.tcl
+export TOP_ZONES            = $(TOP_FLOW_DIR)/zones.tcl
+export TOP_FIELD_TRUNK      = $(TOP_FLOW_DIR)/field_trunk.tcl
 export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
 
 # Rows stop 2 um short of every macro, which is the keep-out
@@ -105,12 +108,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_repair.tcl
 
 # Chains are stitched after global placement, each top segment sized by the
 # tile chain lengths in the placed tile's scan description. Then each R2
-# bit gets a driver for each of its two tiles (field_split.tcl), and each
-# R1 bit one trunk driver in the gap for the east banks (field_trunk.tcl).
+# bit gets a driver for each of its two tiles (field_split.tcl).
 export SCAN_TILE_REPORT      = $(PROJECT_DIR)/build/tile/reports/scan_keygen_tile.csv
 export TOP_SCAN_STITCH       = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export TOP_FIELD_SPLIT       = $(TOP_FLOW_DIR)/field_split.tcl
-export TOP_FIELD_TRUNK       = $(TOP_FLOW_DIR)/field_trunk.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/post_global_place.tcl
 
 # =============================================================================

@@ -1,7 +1,6 @@
 # =============================================================================
-# post_global_place.tcl : scan chains, then the field drivers and trunks
+# post_global_place.tcl : scan chains, then the field drivers
 # =============================================================================
 
 source $::env(TOP_SCAN_STITCH)
 source $::env(TOP_FIELD_SPLIT)
-source $::env(TOP_FIELD_TRUNK)

@@ -84,6 +84,7 @@ TOP_SCAN_SWAP := flow/common/scan_swap.tcl
 
 TOP_FLOORPLAN_INPUTS := $(TOP_NETLIST) $(TOP_SDCS) $(TOP_CONFIG) flow/top/wire_rc.tcl \
                         flow/top/floorplan.tcl flow/top/pins.tcl flow/top/zones.tcl \
+                        flow/top/post_macro_place.tcl flow/top/field_trunk.tcl \
                         flow/top/pdn.tcl flow/top/fastroute.tcl $(TOP_SCAN_SWAP)
 
 .PHONY: floorplan-top
@@ -109,8 +110,7 @@ $(TOP_BUILD)/ir/grid_ir.log: flow/top/bumps.toml flow/top/grid_ir.tcl flow/top/w
 # The chains are stitched after global placement, with the tile chains taken
 # from the tile's scan description.
 TOP_PLACE_INPUTS := $(TOP_CONFIG) flow/top/wire_rc.tcl flow/top/place_repair.tcl flow/top/report_timing.tcl \
-                    flow/common/scan_stitch.tcl flow/top/post_global_place.tcl flow/top/field_split.tcl \
-                    flow/top/field_trunk.tcl
+                    flow/common/scan_stitch.tcl flow/top/post_global_place.tcl flow/top/field_split.tcl
 TOP_SCAN_REPORT  := $(TOP_BUILD)/reports/scan_$(TOP_TOP).csv
 
 .PHONY: place-top
