@@ -173,7 +173,8 @@ set box(south_margin) [list [expr {$sram_pins_x - $width / 2}] [$core yMin] \
 # Where each row channel and margin meets the east SRAM-to-tile channel, the
 # west tiles' keys cross the east column's vertical traffic. Cells there
 # take the M2 tracks under them, which left 9 of 285 usable in R09, so the
-# junctions are kept free of cells.
+# placer keeps the junctions free. The blockages are soft because the rows'
+# tap and edge cells stand in them.
 set junction_x0 [expr {$east_sram_x + $sram_width + $keep_out}]
 set junction_x1 [expr {$east_start - $keep_out}]
 set edges [list [$core yMin]]
@@ -183,7 +184,8 @@ foreach index {7 6 5 4} {
 lappend edges [$core yMax]
 set junctions 0
 foreach {y0 y1} $edges {
-  odb::dbBlockage_create $block $junction_x0 $y0 $junction_x1 $y1
+  set blockage [odb::dbBlockage_create $block $junction_x0 $y0 $junction_x1 $y1]
+  $blockage setSoft
   incr junctions
 }
 puts [format "zones: %d east junctions kept free of cells, %.1f um wide" $junctions \
