@@ -227,7 +227,9 @@ are ignored. Table 6 gives the address map.
 
 ID reads 0x4B470108 at eight tiles. A write to ID is ignored and answered
 OKAY. DATA j has no reset and is undefined until it is written or loaded by
-a read command. TCFG covers a = 0 to 127 for t = 0 to 7, and its bits 31:16
+a read command, and after a scan shift. A write command writes an undefined
+value into the bits of each DATA j that is undefined, even where a read of
+DATA j has returned a value. TCFG covers a = 0 to 127 for t = 0 to 7, and its bits 31:16
 read 0.
 
 6.2 STATUS

@@ -205,10 +205,13 @@ Table 6 lists the registers that stay plain flops.
                                          add a load (also the ``sync_cell`` in each ``reset_sync``)
    phase divider of ``test_controller``  it makes the shift clocks and runs on ``test_clk``
    scan-out channel flops                they run on ``test_clk`` and end the chains
+   zone copies of the core reset         in test mode they pass the tester's reset on, so every zone
+                                         stays in reset through a change of mode
    ====================================  ===========================================================
 
-Synchronizers are recognised by ``sync`` in their instance path, and no chain
-holds or ends on one.
+Synchronizers are recognised by ``sync`` in their instance path and the zone
+copies by ``rst_n`` at the end of their register name, and no chain holds or
+ends on one.
 
 8 Generated description
 =======================

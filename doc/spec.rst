@@ -263,8 +263,11 @@ readouts of an SRAM column are ORed into one 32-bit bus, so only 32-bit buses
 run along the SRAM columns and across the tile columns. BUSY clears once all
 eight words are copied, ten edges after the SRAM read, as before the word
 registers replaced the two column registers. Once the SRAM has been read,
-the copy runs to its end through a reset of either domain alone, so the
-staging registers and every word register stay equal.
+the copy runs to its end through a reset of either domain alone. The staging
+registers and the word registers have no reset, so they agree only on the
+words written or loaded since power-up or the last scan shift. A write
+command writes a word register's own value into a word that was not, which
+the interface specification counts as undefined.
 The line rate (1.34 Gpps at 1.4 GHz) leaves at least 4% of cycles free.
 
 Staging writes are refused while a command is pending, and the staging
@@ -330,8 +333,8 @@ clock-gate test enables.
 9.2 Chains and channel order
 ----------------------------
 
-Every flop except the synchronizers, the phase divider and the channel flops
-is a scan flop (``SDFHx*``, QN only, so chains invert). There are 40 chains,
+Every flop except the synchronizers, the zone copies of the core reset, the
+phase divider and the channel flops is a scan flop (``SDFHx*``, QN only, so chains invert). There are 40 chains,
 20 in each phase group, and each tile holds five chains when ``TILES`` is 8.
 Chain c of group A (A_c) is a top segment of group-A flops followed by chain
 c mod 5 of tile c div 5. Chain c of group B (B_c) is a top segment of group-B
@@ -407,11 +410,16 @@ flops. In test mode every synchronizer is bypassed, so the tester controls
 reset. The synchronized reset is a plain synchronous input to the registers
 of its domain, because no ASAP7 scan flop has an asynchronous reset. The
 synchronized core reset is registered once more in each zone (the field
-ingress, ``config_access`` with the AXI slave's sample of it, the BIST
-controller, the valid delay line, each tile with its SRAM, and each tile's
-egress registers), so that no net has to carry it across the die within one
-cycle. Every copy is one register deep and is a scan flop, so every zone
-leaves reset at the same edge, one edge after the synchronizer. Each
+ingress, ``config_access``, the BIST controller, the valid delay line, each
+tile with its SRAM, and each tile's egress registers), so that each reset net
+has the fan-out of one zone. Every copy is one register deep, so every zone
+leaves reset at the same edge, one edge after the synchronizer. The AXI
+slave samples the synchronizer itself on ``axi_clk``, so its readies fall no
+later than ``config_access`` enters reset. The copies are plain flops, like
+the synchronizers, so that in test mode they pass the tester's reset on and
+hold every zone in reset through a change of mode. Each SRAM's ``ce_in`` and
+``we_in`` are gated by its zone's reset as well as by ``test_mode``, so no
+command left in the registers by a scan shift reaches an SRAM. Each
 reset can be applied alone while the others run. A core reset clears the
 valids and the tile configuration and drops a pending command. An AXI reset
 clears the slave and leaves the core running. A test reset clears the phase
@@ -528,7 +536,12 @@ channels of a column and do not crowd the margins.
 No fence is narrower than 1.8 um, so that the legalizer finds a site for
 every register. Each word register stands in a strip as tall as its SRAM,
 2 um from the SRAM's pins, so that each bit's read and write data wires cross
-only the channel. Until run record R10 the two SRAM columns each had one
+only the channel. The capture mux ahead of each bit and the first BIST
+compare gates, which read the SRAM's ``rd_out``, share the fence, because
+the placer's low density otherwise spreads them into the row channels east
+of the junctions, where the west tiles' keys run (run record R10). The
+junctions of the east channel with the row channels and margins carry soft
+placement blockages, so that their M2 tracks stay free for routing. Until run record R10 the two SRAM columns each had one
 column register whose bits took the read data of four SRAMs and drove their
 write data, which put 256-bit buses along the whole column and 10,101 of the
 13,456 router violations of R09 at the junctions of the row channels with the
@@ -543,9 +556,10 @@ placement each bit therefore gets one driver for each tile, placed beside
 the cell that feeds it in the bank's fence and kept by dont_touch, so that
 each field pin has a two-pin net whose vertical run the global router can
 lay in the zone, the gap or over the SRAM (run record R09). Each R1 bit in
-turn feeds both east banks, so it gets one trunk driver in the gap, level
-with its R1 register and kept by dont_touch, from which the branches to
-banks 2 and 3 run in the gap. The field bus of the east tiles then crosses
+turn feeds both east banks, so it gets one trunk driver, kept by dont_touch,
+which the placer puts between its R1 register and the banks. Its branches to
+banks 2 and 3 take 513 of the gap's 707 vertical tracks if they stay there,
+so the farther branch is expected over the east SRAM column on M5 and M7. The field bus of the east tiles then crosses
 the west column once, as 512 trunks, instead of as 1,024 nets.
 
 Each SRAM (33.25 x 46.8 um, pins on its left edge on M4) stands beside its

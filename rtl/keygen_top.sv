@@ -91,9 +91,13 @@ module keygen_top #(
   // Core reset copies
   // ---------------------------------------------------------------------------
   // The synchronized core reset is registered once more in each zone, so
-  // that no one net has to carry it across the die in a cycle. Every copy is
-  // one register deep, so every zone leaves reset at the same edge. The tiles
-  // and the egress registers take their copies below.
+  // that each reset net stays within its zone. Every copy is one register
+  // deep, so every zone leaves reset at the same edge. The AXI slave samples
+  // the synchronizer itself on its own clock, one edge ahead of the copies,
+  // so that its readies never stay high while config_access is in reset.
+  // The copies are plain flops, left out of the chains, so that in test mode
+  // they pass the tester's reset on. The tiles and the egress registers take
+  // their copies below.
   logic ingress_rst_n;
   logic access_rst_n;
   logic bist_rst_n;
@@ -170,7 +174,7 @@ module keygen_top #(
   axi_slave u_axi_slave (
     .clk               (clock_axi),
     .rst_n             (axi_sync_rst_n),
-    .core_rst_n        (access_rst_n),
+    .core_rst_n        (core_rst_n),
     .s_axi_awaddr      (s_axi_awaddr),
     .s_axi_awvalid     (s_axi_awvalid),
     .s_axi_awready     (s_axi_awready),

@@ -48,11 +48,12 @@ module profile_memory (
   assign access_address = mbist_mode ? bist_address                : (port_valid ? port_profile : command_profile);
   assign access_data    = mbist_mode ? {(256/2){bist_data}}        : command_data;
 
-  // Scan data must never reach the array
+  // Scan data must never reach the array, nor a command left by it in the
+  // first cycles after test mode, while the zone's reset is still asserted
   sram_64x256 u_sram (
     .clk     (clk),
-    .ce_in   (access_enable & !test_mode),
-    .we_in   (access_write & !test_mode),
+    .ce_in   (access_enable & !test_mode & rst_n),
+    .we_in   (access_write & !test_mode & rst_n),
     .addr_in (access_address),
     .wd_in   (access_data),
     .rd_out  (read_data)

@@ -154,6 +154,64 @@ foreach inst [$block getInsts] {
     set sram_box($index) [$inst getBBox]
   }
 }
+
+# The capture mux ahead of each word register bit and the first BIST compare
+# gates read the SRAM's rd_out, so they join the fence. Left free at the
+# placer's low density they spilled 1,400 cells into the row channels east
+# of the junctions, across the west tiles' keys (first R10 global route).
+set grouped {}
+foreach {zone zone_patterns} $patterns {
+  foreach inst $members($zone) {
+    dict set grouped [$inst getName] 1
+  }
+}
+proc word_logic_cell {inst grouped} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [dict exists $grouped [$inst getName]]} {
+    return 0
+  }
+  if {![regexp {^_\d+_$} [$inst getName]]} {
+    return 0
+  }
+  return 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+    continue
+  }
+  regexp {g_tile\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> index
+  set zone word_$index
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {![string match "rd_out*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {[word_logic_cell $cell $grouped]} {
+        dict set found [$cell getName] $cell
+      }
+    }
+  }
+  foreach member $members($zone) {
+    set data [$member findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$data getNet] getITerms] {
+      if {[$driver isOutputSignal] && [word_logic_cell [$driver getInst] $grouped]} {
+        dict set found [[$driver getInst] getName] [$driver getInst]
+      }
+    }
+  }
+  dict for {name cell} $found {
+    lappend members($zone) $cell
+    dict set grouped $name 1
+    set master [$cell getMaster]
+    set area($zone) [expr {$area($zone) + double([$master getWidth]) * [$master getHeight]}]
+  }
+}
+
 foreach index [array names sram_box] {
   set x0 [expr {[$sram_box($index) xMax] + $keep_out}]
   set y0 [$sram_box($index) yMin]
