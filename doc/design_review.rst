@@ -265,3 +265,152 @@ Table 3 lists the findings that came from building the layout.
        a read copy
      - miss: bench and model pass; global route 14.2% over and the detailed
        route does not close (13,456 violations, R09), listed
+
+4 Findings on the revised floorplan
+===================================
+
+The first full pass showed that the top does not route (R07 to R09), which is
+a fault of the floorplan. The specification's floorplan, configuration access
+and resets were revised, and the revision was read once more against the
+requirements and the changed specification alone, with track counts, the
+west key path, the word registers' collisions with BIST and configuration,
+each reset alone and the tile's routability worked through. Table 4 lists the
+faults of the runs (DR-22), of the first revision (DR-23, DR-24) and of that
+reading (DR-25 to DR-32).
+
+.. list-table:: Table 4. Findings on the revised floorplan
+   :header-rows: 1
+   :widths: 6 30 4 30 24 6
+
+   * - id
+     - failing case
+     - sev
+     - fix
+     - test or run
+     - status
+   * - DR-22
+     - The top's west-to-east traffic has only the channels. The west keys
+       (1,056) and the field bus to the east tiles run in about 54 um of
+       channel height per column beside 256-bit buses along each SRAM
+       column. Global route 14.2% of the die over capacity, 13,456 router
+       violations, 10,101 at the junctions of the row channels with the
+       east SRAM channel (R09).
+     - B
+     - A word register beside each SRAM, with 32-bit buses along the
+       columns. The east field bus crosses the west column once, as 512
+       trunks that branch toward both east banks. A track budget by layer
+       and cut, every cut under 70% (specification, section 12.2).
+     - track budget table, global route at most 0.5% of gcells over,
+       detailed route with zero violations
+     - open: budget has 22 of 48 bands at 70% or more; R10
+   * - DR-23
+     - Horizontal M6 bands through the tiles cannot cross the SRAMs. Over
+       an SRAM M6 is the only horizontal layer and a tile's 513 field wires
+       take about 70% of its 731 tracks. In the row of tiles 1 and 5, SRAM
+       5 would carry 513 field wires and 264 keys, 777 wires on 731 tracks.
+     - B
+     - Bands only if the budget needs them, entered from M7 over the tile
+       east of its pin column. SRAM columns are crossed in the row channels,
+       whose junctions the word registers clear.
+     - track budget per SRAM row with the field wires counted; global route
+       of the SRAM columns
+     - open: no band built; budget puts the east tiles' cut at 72%
+   * - DR-24
+     - Coupling between top wires in a band and tile wires is extracted at
+       neither level. A top key wire beside a tile net for 40 um at minimum
+       spacing adds about 2.4 fF, about 12 ps on an INVx1 at SS.
+     - M
+     - The abstract keeps M6 blocked except the bands, with a free track at
+       each band edge. Tile clock wires stay out from under the bands. The
+       coupling is bounded in the integration notes and in flat timing.
+     - tile sign-off with the bands, flat timing with the coupling bounded
+     - open: no band built, so no such coupling exists yet
+   * - DR-25
+     - The 512 trunk branches to banks 2 and 3 alone take 513 of the gap's
+       707 vertical tracks (73%), about 93% with the config, AXI and key
+       nets that also cross the gap by ``config_access``.
+     - M
+     - The farther branch runs over the east SRAM column on M5 and M7 (692
+       and 519 tracks, 42% for 513 nets). The specification states it.
+     - global route of the gap and the east SRAM column
+     - open: R10
+   * - DR-26
+     - The vertical cut through the east SRAM column carries 3,404 to 3,483
+       nets on 5,046 M4 and M6 tracks (67.5% to 69.0%) before the top's M6
+       straps over the SRAMs are subtracted.
+     - M
+     - Either M6 kept free of straps over the SRAMs, or the west keys given
+       M2 in the SRAM spaces and row channels.
+     - track budget (88% with straps and R09's other logic counted)
+     - open: straps kept, since the SRAMs' supply reaches M7 through them
+   * - DR-27
+     - With each west key in the channel nearest its pin, each inner
+       channel of the east tile column carries 264 keys and about 25 other
+       nets, 289 of 397 tracks (72.8%), while the margins carry 36% to 38%.
+     - M
+     - Key pins ordered so that the north and south rows send most of their
+       keys through the margins.
+     - track budget, global route of the east tile column
+     - open: pin order unchanged in R10
+   * - DR-28
+     - The word register drives ``wd_in`` from 2 um away, so hold at the
+       2,048 write-data pins rests on the SRAM clock lead alone. At FF the
+       lead is about 31.5 ps, giving +7.8 ps through the access mux and
+       -7.4 ps without it.
+     - M
+     - Hold repair at the SRAM pins on the extracted layout at FF, with the
+       hold cells counted in the top's 7%.
+     - hold at FF in func and mbist at sign-off, hold-cell area script
+     - open: R10
+   * - DR-29
+     - The AXI slave sampled the copy of the core reset in
+       ``config_access``, so its readies fell up to one ``axi_clk`` cycle
+       after ``config_access`` entered reset, and a transfer could be
+       accepted while the logic behind the port was in reset.
+     - F
+     - The slave samples the synchronizer output, one edge ahead of the
+       zone copies.
+     - +test=resets (readies in a core reset)
+     - fixed in the RTL; bench run pending
+   * - DR-30
+     - The zone copies were scan flops. In shift they load scan data, so
+       the interface specification's test-mode reset timing was false, and
+       leaving shift with ``rst_n`` low a command left by the shift could
+       write an SRAM for two edges while the copies loaded the reset.
+     - F
+     - The copies are plain flops, left out of the chains. Each SRAM's
+       ``ce_in`` and ``we_in`` are also gated by its zone's reset.
+     - scan shift simulation on the final netlist, +test=shift
+     - fixed in the RTL and the scan step; runs pending
+   * - DR-31
+     - The staging and word registers have no reset and differ after
+       power-up or a shift, so a write command after writing DATA 0 alone
+       writes the word register's bits 255:32, not what DATA 1 to 7 read.
+     - F
+     - The interface specification counts such bits as undefined (section
+       6.1). No hardware change.
+     - +test=commands (full staging writes before each command)
+     - documented
+   * - DR-32
+     - The specification's flop counts per phase group and its reason for
+       the reset copies (no net across the die in one cycle) were stale:
+       the net from the synchronizer to the east copies spans up to 578 um
+       in one cycle, with about 146 ps to spare.
+     - M
+     - Counts taken from the new netlist's scan description, and the
+       copies' reason given as the fan-out of one zone.
+     - scan description of the placed top
+     - open: counts to be taken from R10
+
+The same reading worked these cases through and found them sound: the west
+SRAM column's cut (52%), the west tile column's cut (39%), the word-register
+channels (42% and 49% of their tracks, about 216 um2 of cells a fence), the
+west key path from the tile's output register to the egress register (about
++340 ps at SS), the readout and stage buses (about +220 ps), R1 through a
+trunk to the far east bank (about +250 ps), the synchronizer to the farthest
+zone copy (about +146 ps), a staging write followed by a command, BIST with
+staging writes and refused commands, a read copy through a reset of either
+domain alone, a core reset alone with the first header accepted at edge 3,
+and ``mbist_done`` by edge 1,286. It judged M6 bands through the tiles not
+needed once the keys are balanced over the channels, since every tile
+would carry them and need a new sign-off.
