@@ -155,60 +155,84 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The capture mux ahead of each word register bit and the first BIST compare
-# gates read the SRAM's rd_out, so they join the fence. Left free at the
-# placer's low density they spilled 1,400 cells into the row channels east
-# of the junctions, across the west tiles' keys (first R10 global route).
-set grouped {}
+# Logic of each word register: the cells whose nets reach only its own
+# registers, its SRAM and its tile, apart from broadcast nets of more than
+# 24 pins (stage bus, readout index, scan enable). Among them are the
+# capture mux, the inverters ahead of wd_in, the readout mux and the BIST
+# compare gates. Left free at the placer's low density, 1,400 such cells
+# spread into the row channels east of the junctions, across the west
+# tiles' keys (first R10 global route), so they join the fence, which is
+# filled to 75%.
+set owner [dict create]
 foreach {zone zone_patterns} $patterns {
   foreach inst $members($zone) {
-    dict set grouped [$inst getName] 1
+    dict set owner [$inst getName] $zone
   }
 }
-proc word_logic_cell {inst grouped} {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [dict exists $grouped [$inst getName]]} {
-    return 0
-  }
-  if {![regexp {^_\d+_$} [$inst getName]]} {
-    return 0
-  }
-  return 1
-}
+set anonymous {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} {
+  set master [$inst getMaster]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[$master isBlock]} {
+    if {[regexp {^g_tile\[(\d+)\]} $name -> index]} {
+      dict set owner [$inst getName] word_$index
+    }
     continue
   }
-  regexp {g_tile\[(\d+)\]} [string map {\\ ""} [$inst getName]] -> index
-  set zone word_$index
-  set found {}
+  if {[regexp {^_\d+_$} $name] && ![dict exists $owner [$inst getName]]} {
+    lappend anonymous $inst
+  }
+}
+
+proc word_zone_of {inst owner} {
+  set zone ""
   foreach iterm [$inst getITerms] {
-    if {![string match "rd_out*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    foreach load [[$iterm getNet] getITerms] {
-      set cell [$load getInst]
-      if {[word_logic_cell $cell $grouped]} {
-        dict set found [$cell getName] $cell
+    set terms [$net getITerms]
+    if {[llength $terms] > 24 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    foreach other $terms {
+      set neighbor [$other getInst]
+      if {$neighbor eq $inst} {
+        continue
+      }
+      set name [$neighbor getName]
+      if {[dict exists $owner $name]} {
+        set found [dict get $owner $name]
+        if {![string match "word_*" $found] || ($zone ne "" && $zone ne $found)} {
+          return ""
+        }
+        set zone $found
+      } elseif {![regexp {^_\d+_$} $name]} {
+        return ""
       }
     }
   }
-  foreach member $members($zone) {
-    set data [$member findITerm D]
-    if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+  return $zone
+}
+
+for {set round 0} {$round < 6} {incr round} {
+  set left {}
+  set added 0
+  foreach inst $anonymous {
+    set zone [word_zone_of $inst $owner]
+    if {$zone eq ""} {
+      lappend left $inst
       continue
     }
-    foreach driver [[$data getNet] getITerms] {
-      if {[$driver isOutputSignal] && [word_logic_cell [$driver getInst] $grouped]} {
-        dict set found [[$driver getInst] getName] [$driver getInst]
-      }
-    }
-  }
-  dict for {name cell} $found {
-    lappend members($zone) $cell
-    dict set grouped $name 1
-    set master [$cell getMaster]
+    dict set owner [$inst getName] $zone
+    lappend members($zone) $inst
+    set master [$inst getMaster]
     set area($zone) [expr {$area($zone) + double([$master getWidth]) * [$master getHeight]}]
+    incr added
+  }
+  set anonymous $left
+  if {$added == 0} {
+    break
   }
 }
 
@@ -216,7 +240,7 @@ foreach index [array names sram_box] {
   set x0 [expr {[$sram_box($index) xMax] + $keep_out}]
   set y0 [$sram_box($index) yMin]
   set y1 [$sram_box($index) yMax]
-  set width [strip_width $area(word_$index) [expr {$y1 - $y0}] $fill]
+  set width [strip_width $area(word_$index) [expr {$y1 - $y0}] 0.75]
   set box(word_$index) [list $x0 $y0 [expr {$x0 + $width}] $y1]
 }
 
@@ -257,7 +281,7 @@ foreach {zone zone_patterns} $patterns {
     $group addInst $inst
   }
   lassign $box($zone) x0 y0 x1 y1
-  puts [format "zones: %-12s %5d registers, %6.1f um2, fence %.1f x %.1f um at (%.1f, %.1f), %.0f%% full" \
+  puts [format "zones: %-12s %5d cells, %6.1f um2, fence %.1f x %.1f um at (%.1f, %.1f), %.0f%% full" \
     $zone [llength $members($zone)] [expr {$area($zone) / $dbu / $dbu}] \
     [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}] \
     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
