@@ -5,9 +5,10 @@
 # and never start the flow. A missing input stops a mode's session with an
 # error, and the checker then fails on its report.
 
-# Output folder and modes
+# Output folder, modes and the folder of their constraints
 FLAT_TIMING_BUILD := build/flat_timing
 FLAT_TIMING_MODES := func shift mbist
+FLAT_TIMING_SDC_DIR ?= constraints/top
 
 # Threads a session, 4 unless THREADS is given to make
 FLAT_TIMING_THREADS ?= $(if $(filter command line environment,$(origin THREADS)),$(THREADS),4)
@@ -103,7 +104,7 @@ flat_timing_mode = \
   FLAT_TOP_SPEF_FAST=$(FLAT_TIMING_TOP_SPEF_FAST) \
   FLAT_TILE_SPEF_SLOW=$(3) \
   FLAT_TILE_SPEF_FAST=$(4) \
-  TIMING_SDC=constraints/top/$(2).sdc \
+  TIMING_SDC=$(FLAT_TIMING_SDC_DIR)/$(2).sdc \
   TIMING_SLOW_LIBS="$(strip $(FLAT_TIMING_SLOW_LIBS))" \
   TIMING_FAST_LIBS="$(strip $(FLAT_TIMING_FAST_LIBS))" \
   $(LAYPNR) -threads $(FLAT_TIMING_THREADS) -exit scripts/flat_timing.tcl > $(1)/$(2).rpt 2>&1 \
