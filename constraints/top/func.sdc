@@ -106,7 +106,12 @@ set_false_path -hold -to $bist_ports
 # -----------------------------------------------------------------------------
 # AXI4-Lite ports
 # -----------------------------------------------------------------------------
-set axi_inputs  [get_ports s_axi_* -filter "direction == input"]
+set axi_word_address {}
+for {set bit 2} {$bit < 16} {incr bit} {
+  lappend axi_word_address "s_axi_awaddr\[$bit\]" "s_axi_araddr\[$bit\]"
+}
+set axi_inputs [get_ports [concat $axi_word_address \
+  {s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid s_axi_bready s_axi_arvalid s_axi_rready}]]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
 
 set axi_clock [at_mean_arrival axi_clk]
@@ -115,6 +120,14 @@ set_input_delay  {*}$axi_clock -min 0   $axi_inputs
 set_output_delay {*}$axi_clock -max 600 $axi_outputs
 set_output_delay {*}$axi_clock -min 0   $axi_outputs
 
+# Address bits 1 and 0 are the byte offset, which the slave drops because
+# every register is a whole word, so these four ports have no load. A delay
+# taken from a register's clock pin makes the timer count a port without a
+# load as an unconstrained endpoint, so they take theirs at the clock itself.
+set axi_byte_offset [get_ports {s_axi_awaddr[1] s_axi_awaddr[0] s_axi_araddr[1] s_axi_araddr[0]}]
+set_input_delay -clock axi_clk -max 600 $axi_byte_offset
+set_input_delay -clock axi_clk -min 0   $axi_byte_offset
+
 # -----------------------------------------------------------------------------
 # Scan channels
 # -----------------------------------------------------------------------------
@@ -122,7 +135,10 @@ set_output_delay {*}$axi_clock -min 0   $axi_outputs
 # budgets belong to the shift mode. Each scan_in pin still reaches the scan
 # input of the first register of two chains, whose checks ignore scan_en, so
 # the channels are bounded by one test_clk period, the shift mode's own, and
-# hold is not checked.
+# hold is not checked. The tester drives scan_in from test_clk, which is
+# asynchronous to the capture clocks here, and the bound counts only once the
+# pin has that clock's arrival.
+set_input_delay 0 -clock test_clk [get_ports scan_in*]
 set_max_delay 2500 -ignore_clock_latency -from [get_ports scan_in*]
 set_max_delay 2500 -ignore_clock_latency -to   [get_ports scan_out*]
 set_false_path -hold -from [get_ports scan_in*]
