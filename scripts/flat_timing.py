@@ -3,7 +3,7 @@
 # flat_timing.py : slack and parasitics of the flat timing reports
 # =============================================================================
 """Each problem is printed on a line of its own, headed FAIL and its kind:
-report, slack or parasitics. A report that is missing or cannot be read
+report, slack, parasitics or unconstrained. A report that is missing or cannot be read
 fails as surely as a negative slack, and no figure is taken as zero."""
 
 import argparse
@@ -111,8 +111,11 @@ def read_report(path, mode):
             body = section(found, f"corner {corner}: {check}")
             row[f"{check}_wns"] = value(body, "worst slack", float, f"{where} {check}")
             row[f"{check}_tns"] = value(body, "total negative slack", float, f"{where} {check}")
-        row["unconstrained"] = value(section(found, f"corner {corner}: unconstrained endpoints"),
-                                     "unconstrained endpoints", int, where)
+        endpoints = section(found, f"corner {corner}: unconstrained endpoints")
+        row["unconstrained"] = value(endpoints, "unconstrained endpoints", int, where)
+        row["unconstrained_names"] = re.findall(r"^  (\S+)$", endpoints, re.M)
+        if row["unconstrained"] and not row["unconstrained_names"]:
+            raise ReportError(f"{where}: {row['unconstrained']} unconstrained endpoints, none named")
 
         summary = summaries.get(corner)
         if summary is None:
@@ -149,6 +152,11 @@ def problems(mode, corner, row):
                       f"{mode} {corner}: {row['unannotated']} nets without parasitics, "
                       f"{row['tile_unannotated']} of them in the tiles; "
                       f"{row['partial']} with parasitics on part of their loads"))
+    if row["unconstrained"]:
+        names = row["unconstrained_names"]
+        found.append(("unconstrained",
+                      f"{mode} {corner}: {row['unconstrained']} endpoints without a constraint, "
+                      f"as {', '.join(names[:3])}{' and more' if row['unconstrained'] > 3 else ''}"))
     return found
 
 

@@ -231,13 +231,20 @@ set net_count [expr {[llength $drivers] / 2}]
 # -----------------------------------------------------------------------------
 # Unconstrained endpoints
 # -----------------------------------------------------------------------------
-# The same at both corners
+# The same at both corners. Other warnings can come ahead of the count, and
+# the names follow it one to an indented line.
 with_output_to_variable text { check_setup -unconstrained_endpoints -verbose }
-if {[regexp {There are (\d+) unconstrained endpoints} $text -> unconstrained]} {
-  set unconstrained_names [lrange [split [string trim $text] \n] 1 end]
-} elseif {[string trim $text] eq ""} {
+set unconstrained_names {}
+if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\.?\n(.*)$} $text -> unconstrained listed]} {
+  foreach line [split $listed \n] {
+    if {![regexp {^\s+(\S+)\s*$} $line -> name]} break
+    lappend unconstrained_names $name
+  }
+  if {[llength $unconstrained_names] != $unconstrained} {
+    error "flat_timing: $unconstrained unconstrained endpoints counted, [llength $unconstrained_names] named"
+  }
+} elseif {![regexp {unconstrained} $text]} {
   set unconstrained 0
-  set unconstrained_names {}
 } else {
   error "flat_timing: cannot read the unconstrained endpoints from: [string range $text 0 200]"
 }
@@ -281,7 +288,8 @@ foreach corner $corners {
 
   puts "== corner $corner: unconstrained endpoints"
   puts "unconstrained endpoints $unconstrained"
-  foreach name [lrange $unconstrained_names 0 19] { puts "  [string trim $name]" }
+  foreach name [lrange $unconstrained_names 0 49] { puts "  $name" }
+  if {$unconstrained > 50} { puts "  and [expr {$unconstrained - 50}] more" }
 
   dict set summary unconstrained $unconstrained
   dict set summary unannotated [llength $missing]

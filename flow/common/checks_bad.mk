@@ -1,8 +1,9 @@
 # =============================================================================
 # checks_bad.mk : the project's checks run on damaged layouts
 # =============================================================================
-# Included by the Makefile. Each case copies a real layout into
-# build/checks_bad/, damages one figure and runs the check that holds it.
+# Included by the Makefile. Each case copies a real layout, or the
+# constraints that time it, into build/checks_bad/, damages one figure and
+# runs the check that holds it.
 # A case passes only when that check exits with a failure and prints FAIL
 # on the figure's own line, so a check that stops on a missing or unreadable
 # input fails the case. The layouts are read as they stand and none is built
@@ -19,6 +20,11 @@ CHECKS_BAD_TOP_ORDER = $(TOP_BUILD)/reports/scan_$(TOP_TOP)_order.csv
 
 CHECKS_BAD_TILE_LEFS = $(ASAP7_TECH_LEF) $(call asap7_lefs,$(TILE_VT) $(TILE_NAMED_VT))
 CHECKS_BAD_SRAM_LEF  = $(ASAP7_LEF)/fakeram7_64x256.lef
+
+# The flat timing's netlists and parasitics, as FLAT_TIMING_TOP selects them
+CHECKS_BAD_FLAT_INPUTS = $(FLAT_TIMING_TOP_NETLIST) $(FLAT_TIMING_TILE_NETLIST) \
+                         $(FLAT_TIMING_TOP_SPEF_SLOW) $(FLAT_TIMING_TOP_SPEF_FAST) \
+                         $(FLAT_TIMING_TILE_SPEF_SLOW) $(FLAT_TIMING_TILE_SPEF_FAST)
 
 # The limits of figures-tile
 CHECKS_BAD_TILE_FIGURES = python3 scripts/cell_figures.py $(addprefix --lef ,$(CHECKS_BAD_TILE_LEFS)) \
@@ -178,11 +184,23 @@ with open(scan_copy, "w", newline="") as stream:
 print(f"checks-bad: chains: {count} registers of A1 moved into A0 ahead of its register 11")
 endef
 
+# Unconstrained endpoints: the func constraints without the scan_in input
+# delay, which leaves the scan input of each chain's first register untimed
+define CHECKS_BAD_UNCONSTRAINED
+import re, sys
+source, copy = sys.argv[1], sys.argv[2]
+text = open(source).read()
+text, found = re.subn(r"(?m)^set_input_delay 0 -clock test_clk \[get_ports scan_in\*\]\n", "", text)
+assert found == 1, "no scan_in input delay in the func constraints"
+open(copy, "w").write(text)
+print("checks-bad: unconstrained: scan_in input delay taken out of the func constraints")
+endef
+
 # =============================================================================
 # Cases
 # =============================================================================
 CHECKS_BAD_CASES := checks-bad-slvt checks-bad-hold checks-bad-utilization \
-                    checks-bad-channels checks-bad-chains
+                    checks-bad-channels checks-bad-chains checks-bad-unconstrained
 
 .PHONY: checks-bad $(CHECKS_BAD_CASES)
 checks-bad: $(CHECKS_BAD_CASES)
@@ -239,3 +257,17 @@ checks-bad-chains:
 	python3 scripts/check_chains.py $(CHECKS_BAD_DIR)/chains.def --tile-def $(CHECKS_BAD_TILE_DEF) \
 	  --tile-lef $(TOP_TILE_LEF) --description $(CHECKS_BAD_DIR)/chains.csv > $(CHECKS_BAD_DIR)/chains.log 2>&1; \
 	  $(call checks_bad_expect,chains,$(CHECKS_BAD_DIR)/chains.log,^FAIL  all chains within 5%)
+
+# Flat timing of func with the scan inputs untimed
+# The session must finish, so that the failure is the checker's and not an
+# unreadable report, and the failure must name a scan input.
+checks-bad-unconstrained: export CHECKS_BAD_CODE = $(CHECKS_BAD_UNCONSTRAINED)
+checks-bad-unconstrained: FLAT_TIMING_SDC_DIR = $(CHECKS_BAD_DIR)/unconstrained
+checks-bad-unconstrained:
+	@rm -rf $(CHECKS_BAD_DIR)/unconstrained && mkdir -p $(CHECKS_BAD_DIR)/unconstrained
+	@$(call checks_bad_inputs,unconstrained,constraints/top/func.sdc $(CHECKS_BAD_FLAT_INPUTS))
+	python3 -c "$$CHECKS_BAD_CODE" constraints/top/func.sdc $(CHECKS_BAD_DIR)/unconstrained/func.sdc
+	@status=0; $(call flat_timing_mode,$(CHECKS_BAD_DIR)/unconstrained,func,$(FLAT_TIMING_TILE_SPEF_SLOW),$(FLAT_TIMING_TILE_SPEF_FAST)) \
+	  test $$status -eq 0 || { echo "checks-bad: unconstrained: the session failed, so the case proves nothing"; exit 1; }; \
+	  python3 scripts/flat_timing.py $(CHECKS_BAD_DIR)/unconstrained --modes func > $(CHECKS_BAD_DIR)/unconstrained/check.log 2>&1; \
+	  $(call checks_bad_expect,unconstrained,$(CHECKS_BAD_DIR)/unconstrained/check.log,^FAIL unconstrained: func slow: [1-9][0-9]* endpoints without a constraint, as .*/SI)
