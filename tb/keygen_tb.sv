@@ -448,10 +448,12 @@ module keygen_tb;
     header_t header;
     if (k < 1 || hist_edge[k % HIST] != k) return C_NONE;
     header = hist[k % HIST];
-    // Two synchronizer flops put the first reset edge of the core registers
-    // two edges after the first edge that sees the pin move, both ways.
+    // The synchronizer and the zone copy put the first reset edge of the
+    // core registers three edges after the first edge that sees the pin
+    // move, both ways. A header reaches the east registers six edges after
+    // its capture, so those from three edges before the fall are dropped.
     for (int i = 0; i < 2; i++)
-      if (k >= core_fall[i] - 4 && k <= core_rise[i] + 1) return C_ZERO;
+      if (k >= core_fall[i] - 3 && k <= core_rise[i] + 2) return C_ZERO;
     if (header.mbist) return C_ZERO;
     return header.valid ? C_HEADER : C_IDLE;
   endfunction
@@ -597,7 +599,7 @@ module keygen_tb;
           (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 ||
            s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
         fail("AXI ready or valid high during the AXI reset");
-      if (m >= core_fall[0] + 6 && m <= core_rise[0] + 1 &&
+      if (m >= core_fall[0] + 7 && m <= core_rise[0] + 2 &&
           (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
         fail("AXI ready high during the core reset");
       if (s_axi_bvalid !== 1'b0 && !wr_busy) fail("BVALID with no write outstanding");
@@ -1099,7 +1101,7 @@ module keygen_tb;
     core_rise[1]  = core_rise[0];
     core_fall[0]  = edge_count + 1;
     core_rise[0]  = FAR;
-    cfg_clear_at  = edge_count + 1 - 4;
+    cfg_clear_at  = edge_count + 1 - 3;
   endtask
 
   task automatic core_reset_high();
@@ -2013,10 +2015,12 @@ module keygen_tb;
     load_profiles(profiles, 0);
     pool = profiles;
 
+    // The BIST's cycle 1 starts at the third edge after the release, where
+    // the core registers leave reset.
     set_mode(0, 0, 1);
     for (int t = 0; t < TILES; t++)
       for (int p = 0; p < 64; p++) mem_known[t][p] = 0;
-    start        = core_rise[0];
+    start        = core_rise[0] + 3;
     traffic_mode = 1;
     for (int n = 0; n < 5000 && done_at < 0; n++) begin
       @(negedge clk);
@@ -2033,8 +2037,10 @@ module keygen_tb;
     end
     if (done_at < 0) fail("mbist_done never rose");
     else if (done_at - start < 1280)
-      fail($sformatf("mbist_done rose %0d cycles after the reset, under the 1280 operations of March C-", done_at - start));
-    else $display("BIST done %0d cycles after the core reset", done_at - start);
+      fail($sformatf("mbist_done rose in cycle %0d, before the 1280 operations of March C-", done_at - start + 1));
+    else if (done_at - start >= 1290)
+      fail($sformatf("mbist_done rose in cycle %0d, after cycle 1290", done_at - start + 1));
+    else $display("BIST done in cycle %0d after the core reset", done_at - start + 1);
 
     reg_check(A_STATUS, 32'h0000_0100, STATUS_MASK);
     reg_write(A_COMMAND, command_word(1, 2, profiles[0]), SLVERR);
