@@ -1918,11 +1918,13 @@ module keygen_tb;
   endfunction
 
   task automatic test_back_to_back();
-    transfer_t writes [$];
-    transfer_t reads [$];
-    int        t = below(TILES);
-    int        a;
-    int        registers [$];
+    transfer_t    writes [$];
+    transfer_t    reads [$];
+    int           t = below(TILES);
+    int           a;
+    int           registers [$];
+    int           profile;
+    logic [255:0] word;
 
     for (int j = 0; j < 8; j++) begin
       staging[j] = rand32();
@@ -1996,6 +1998,14 @@ module keygen_tb;
     // staging words kept through the resets of the mode change
     set_mode(0, 0, 0);
     for (int j = 0; j < 8; j++) reg_check(A_DATA + 16'(4*j), staging[j]);
+
+    // Every SRAM takes the word staged in test mode. All the writes go ahead
+    // of the reads, because a read command copies its word into every word
+    // register and would hide one that missed the staging writes.
+    profile = below(64);
+    for (int j = 0; j < 8; j++) word[32*j +: 32] = staging[j];
+    for (int tile = 0; tile < TILES; tile++) sram_write(tile, profile, word);
+    for (int tile = 0; tile < TILES; tile++) sram_check(tile, profile);
   endtask
 
   // ==========================================================================
