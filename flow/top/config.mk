@@ -52,8 +52,8 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Track reserves by layer for global routing, and no slew and length
-# repair on the global route (pre_global_route.tcl)
+# Track reserves by layer for global routing, and no hold repair on the
+# global route (pre_global_route.tcl)
 export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
 

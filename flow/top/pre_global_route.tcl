@@ -1,16 +1,14 @@
 # =============================================================================
-# pre_global_route.tcl : no slew, length or hold repair on route estimates
+# pre_global_route.tcl : no hold repair on route estimates
 # =============================================================================
 
-# The flow repairs slew, load and wire length on the global route before it
-# repairs timing. On the top that step either finds no rows for its buffers
-# and is taken back (R07, R08), or, with the R2 drivers split, inserted
-# 139,884 buffers on 119,103 nets for 21% more area and left setup 4.6 ns
-# short (R09). It is skipped here, so that only timing is repaired on the
-# estimates. Slew and load were repaired at placement and after the tree.
-proc repair_design_helper {} {
-  puts "pre_global_route: slew and length repair skipped on the global route"
-}
+# Slew, load and wire length are repaired on the global route, as the flow
+# does. With the 256-bit buses of the column registers, that step inserted
+# 139,884 buffers on detoured estimates and left setup 4.6 ns short (R09),
+# and it was skipped in R09 and the first R10 routes. Skipped, it left 2,595
+# long wires and 689 slew misses on the closed R10 route, whose repair after
+# routing re-routed 5,492 nets and broke the route again, so it runs here
+# once more on the uncrowded global route.
 
 # Hold is not padded on the global route's estimates. On R09 the buffers it
 # put at the root of the core reset cost the far branches 59 ps of setup,
