@@ -1,14 +1,18 @@
 # =============================================================================
-# pre_global_route.tcl : no hold repair on route estimates
+# pre_global_route.tcl : slew and setup repair only on route estimates
 # =============================================================================
 
-# Slew, load and wire length are repaired on the global route, as the flow
-# does. With the 256-bit buses of the column registers, that step inserted
-# 139,884 buffers on detoured estimates and left setup 4.6 ns short (R09),
-# and it was skipped in R09 and the first R10 routes. Skipped, it left 2,595
-# long wires and 689 slew misses on the closed R10 route, whose repair after
-# routing re-routed 5,492 nets and broke the route again, so it runs here
-# once more on the uncrowded global route.
+# Slew and load are repaired on the global route with 20% in hand for the
+# routed wires, and wire length is not. Without a slew step here, the
+# closed R10 route kept 689 slew misses for the repair after routing, which
+# re-routed 5,492 nets and broke the route again (24,777 violations). The
+# flow's own step cut 11,515 nets for length alone and inserted 49,755
+# buffers, which put 40% of the die over capacity (second R10 route), so
+# the length limit is set beyond the die's half perimeter.
+proc repair_design_helper {} {
+  puts "pre_global_route: slew and load repair only on the global route"
+  repair_design -max_wire_length 600 -slew_margin 20 -cap_margin 20 -verbose
+}
 
 # Hold is not padded on the global route's estimates. On R09 the buffers it
 # put at the root of the core reset cost the far branches 59 ps of setup,
