@@ -10,10 +10,13 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 
 # Hold at both corners with 5 ps in hand, setup at the slow corner. The HB
-# delay cells are freed for this repair as for the one after the tree.
+# delay cells are freed for this repair as for the one after the tree. Slew
+# and load are left to the ECO stage: their repair here buffered 3,182 nets
+# of a route with 43 violations, re-routed 5,492 nets and broke the route
+# again (R10 trial).
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 unset_dont_use $delay_cells
-repair_routed_timing -hold_margin 5 \
+repair_routed_timing -hold_margin 5 -skip_design \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
 set_dont_use $delay_cells
 
