@@ -1,0 +1,429 @@
+# =============================================================================
+# eco.tcl : ECO on the routed top, between routing and the final stage
+# =============================================================================
+# Reads the saved copy of the route stage's database and
+#   1. takes out the hold cells that the extracted routed layout does not
+#      need (the list of eco_select.py, from the tables of eco_tables.tcl),
+#   2. buffers the scan_out ports that the scan stitch left without a port
+#      buffer,
+#   3. mends the hold misses that remain, and the slew and load misses, in
+#      every mode and corner at once, so that no repair for one mode breaks
+#      another, and pads the ends that the repair leaves with a delay cell,
+#   4. legalizes the new and resized cells alone, puts the fillers back, and
+#      routes the touched nets again, globally and then in detail,
+# and writes the database that the final stage reads, and its DEF.
+#
+# Each mode's constraints time it at both corners, one scene a mode and
+# corner with that corner's Liberty alone, so that a divided clock keeps its
+# own corner's latency.
+#
+# Environment: ECO_DB_IN, ECO_DB_REMOVED (the database once the removal is
+# routed), ECO_DB_OUT, ECO_DEF_OUT, ECO_SLOW_LIBS, ECO_FAST_LIBS, ECO_MODES
+# (mode names), ECO_SDC_DIR (mode.sdc inside), ECO_WIRE_RC, ECO_RCX,
+# ECO_REMOVE (cells to remove, one a line), ECO_DONT_USE, ECO_HOLD_MARGIN
+# (ps), ECO_HOLD_HOOK (optional script that repairs hold in place of the
+# plain repair_timing), ECO_SLEW_SETUP_GUARD (ps), ECO_ROUTE_ITERATIONS,
+# ECO_MIN_LAYER, ECO_MAX_LAYER.
+
+set t_start [clock seconds]
+proc step_time {} {
+  return "[expr {[clock seconds] - $::t_start}] s"
+}
+
+# -----------------------------------------------------------------------------
+# Design and scenes
+# -----------------------------------------------------------------------------
+foreach lib [concat $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)] {
+  read_liberty $lib
+}
+read_db $::env(ECO_DB_IN)
+
+set ::clock_tree_built 1
+set modes $::env(ECO_MODES)
+foreach mode $modes {
+  set_mode $mode
+  read_sdc $::env(ECO_SDC_DIR)/$mode.sdc
+  set_propagated_clock [all_clocks]
+}
+set scenes {}
+foreach mode $modes {
+  define_scene ${mode}_slow -mode $mode -liberty $::env(ECO_SLOW_LIBS)
+  define_scene ${mode}_fast -mode $mode -liberty $::env(ECO_FAST_LIBS)
+  lappend scenes ${mode}_slow ${mode}_fast
+}
+source $::env(ECO_WIRE_RC)
+
+set dont_use {}
+foreach pattern $::env(ECO_DONT_USE) {
+  lappend dont_use {*}[get_lib_cells */$pattern]
+}
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc is_hold_cell {name} {
+  return [regexp {^(hold|shift_pad)} $name]
+}
+
+proc hold_cells {} {
+  set count 0
+  set area 0.0
+  set all 0.0
+  set dbu [$::block getDbUnitsPerMicron]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master isFiller] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set a [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set all [expr {$all + $a}]
+    if {[is_hold_cell [$inst getName]]} {
+      incr count
+      set area [expr {$area + $a}]
+    }
+  }
+  return [format "%d hold cells, %.1f um2, %.2f%% of the cell area" $count $area [expr {100.0 * $area / $all}]]
+}
+
+proc scene_line {} {
+  set parts {}
+  foreach scene $::scenes {
+    lappend parts [format "%s %.1f/%.1f" $scene [worst_slack -max -scene $scene] [worst_slack -min -scene $scene]]
+  }
+  return "setup/hold ps: [join $parts {, }]"
+}
+
+# The detailed router keeps its violations as markers of category DRC
+proc router_violations {} {
+  set count 0
+  foreach category [$::block getMarkerCategories] {
+    if {[$category getName] eq "DRC"} {
+      set count [expr {$count + [$category getMarkerCount]}]
+    }
+  }
+  return $count
+}
+
+extract_parasitics -for_timing -ext_model_file $::env(ECO_RCX)
+puts "eco: input [hold_cells]; router violations [router_violations]"
+puts "eco: input [scene_line]"
+
+# Every cell as it stands, to find the new and resized ones later
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+# -----------------------------------------------------------------------------
+# 1. Hold cells that the routed layout does not need
+# -----------------------------------------------------------------------------
+set fillers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lappend fillers [[$inst getMaster] getName]
+  }
+}
+set fillers [lsort -unique $fillers]
+remove_fillers
+
+global_route -start_incremental
+
+set names {}
+set f [open $::env(ECO_REMOVE)]
+foreach name [split [read $f] "\n"] {
+  set name [string trim $name]
+  if {$name eq ""} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![is_hold_cell $name]} {
+    error "eco: $name is not a hold cell of this database"
+  }
+  lappend names $name
+}
+close $f
+# The nets on both sides of each cell: one of them carries the joined net
+# afterwards, with only part of its old metal, so its wires go, and the
+# router draws it anew.
+set edited {}
+foreach name $names {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend edited [$net getName]
+    }
+  }
+}
+# remove_buffers with no names strips every buffer, the clock tree too
+if {[llength $names] > 0} {
+  remove_buffers {*}$names
+}
+puts "eco: removed [llength $names] hold cells; [hold_cells] ([step_time])"
+
+# -----------------------------------------------------------------------------
+# 2. Port buffers on the scan outputs
+# -----------------------------------------------------------------------------
+set port_buffer BUFx2_ASAP7_75t_L
+set ports 0
+foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+  set name [$bterm getName]
+  if {![string match {scan_out*} $name] || [$bterm getIoType] ne "OUTPUT"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 0
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
+    set master [[[lindex $iterms 0] getInst] getMaster]
+    if {[regexp {^BUF} [$master getName]]} {
+      set buffered 1
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -load_pins [get_ports $name] -buffer_cell $port_buffer -location [list $x $y] \
+    -buffer_name eco_port_buf -net_name eco_port_net]
+  if {[catch {get_full_name $buffer} buffer_name]} {
+    set buffer_name [$buffer getName]
+  }
+  foreach iterm [[$block findInst $buffer_name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend edited [$net getName]
+    }
+  }
+  incr ports
+}
+puts "eco: port buffers on $ports scan_out ports ([step_time])"
+
+# -----------------------------------------------------------------------------
+# Route the edit, so that the repairs below time real wires
+# -----------------------------------------------------------------------------
+# A removed cell's nets lose their wires (GRT-1347), and an unrouted net
+# times as if it had no wire at all, which hides hold misses on the nets
+# joined by a removal. So the removal and the port buffers are legalized
+# and routed first, and extracted again.
+proc take_off_wires {names} {
+  set count 0
+  foreach name [lsort -unique $names] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  return $count
+}
+
+# Cells that are new or have another master than in $reference: these alone
+# move in legalization. Returns their nets.
+proc legalize_changes {reference} {
+  set changed {}
+  set status [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    dict set status $name [$inst getPlacementStatus]
+    if {![dict exists $reference $name] || [dict get $reference $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$::block getInsts] {
+    if {[dict get $status [$inst getName]] eq "PLACED" && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [list [llength $changed] $nets]
+}
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc route_changes {label} {
+  global_route -end_incremental
+  detailed_route -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1 \
+    -bottom_routing_layer $::env(ECO_MIN_LAYER) -top_routing_layer $::env(ECO_MAX_LAYER)
+  puts "eco: $label: router violations [router_violations], routed [design_is_routed] ([step_time])"
+  extract_parasitics -for_timing -ext_model_file $::env(ECO_RCX)
+  puts "eco: $label: [scene_line]"
+}
+
+lassign [legalize_changes $before] count nets
+set wires [take_off_wires [concat $edited $nets]]
+puts "eco: legalized $count new cells; wires of $wires more nets taken off ([step_time])"
+route_changes "removal routed"
+write_db $::env(ECO_DB_REMOVED)
+
+# -----------------------------------------------------------------------------
+# 3. Hold, slew and load repair
+# -----------------------------------------------------------------------------
+# Every scene at once, so that no repair for one mode or corner breaks
+# another. The slew and load repair touches only the nets that break a
+# limit: on the routed top the repair's own wire-length and block-edge
+# rules would buffer thousands of nets that meet every limit.
+set repaired [cell_masters]
+global_route -start_incremental
+
+proc limit_nets {} {
+  set nets {}
+  foreach kind {-max_slew -max_capacitance} {
+    with_output_to_variable text {
+      report_check_types $kind -violators
+    }
+    foreach line [split $text "\n"] {
+      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+      } else {
+        set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+      }
+      if {$net ne ""} {
+        lappend nets [get_full_name $net]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Worst setup slack of the paths through a net, at any of its pins
+proc net_setup_slack {name} {
+  set worst inf
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    return $worst
+  }
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A repaired net is routed anew, and in the crowded channels its new wires
+# can run far slower than the estimate: on R09 a buffered field net to a
+# tile pin gained 134 ps. So nets whose paths have less setup slack than
+# ECO_SLEW_SETUP_GUARD keep their slew misses, and are listed.
+set bad {}
+set spared {}
+foreach name [limit_nets] {
+  set slack [net_setup_slack $name]
+  if {$slack < $::env(ECO_SLEW_SETUP_GUARD)} {
+    lappend spared [format "%s (%.1f ps)" $name $slack]
+  } else {
+    lappend bad $name
+  }
+}
+set bad [lsort $bad]
+puts "eco: [llength $spared] nets over a limit left alone, with under $::env(ECO_SLEW_SETUP_GUARD) ps of setup slack: [join $spared {, }]"
+set keep {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {[lsearch -sorted $bad [$net getName]] < 0 && ![$net isDoNotTouch]} {
+    lappend keep $net
+  }
+}
+foreach net $keep {
+  $net setDoNotTouch 1
+}
+repair_design
+foreach net $keep {
+  $net setDoNotTouch 0
+}
+puts "eco: repair_design on [llength $bad] nets over a slew or load limit, [llength [limit_nets]] nets over one left; [scene_line] ([step_time])"
+
+# The HB delay cells are freed for hold repair as in the route stage.
+set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+unset_dont_use $delay_cells
+if {[info exists ::env(ECO_HOLD_HOOK)] && $::env(ECO_HOLD_HOOK) ne ""} {
+  source $::env(ECO_HOLD_HOOK)
+} else {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+puts "eco: repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN): [scene_line] ([step_time])"
+
+# Ends that the repair leaves: a delay cell ahead of each, where setup has
+# room for it
+set pad_cell HB2xp67_ASAP7_75t_L
+set padded 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends {}
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay min -scene $scene -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+      lappend ends [get_full_name [get_property $path endpoint]]
+    }
+  }
+  set done 0
+  foreach end [lsort -unique $ends] {
+    set pin [get_pins -quiet $end]
+    if {$pin eq ""} {
+      continue
+    }
+    set setup [get_property $pin slack_max]
+    if {[string is double -strict $setup] && $setup < 40.0} {
+      continue
+    }
+    insert_buffer -load_pins $pin -buffer_cell $pad_cell -buffer_name hold_eco -net_name hold_eco_net
+    incr done
+  }
+  incr padded $done
+  if {$done == 0} {
+    break
+  }
+}
+set_dont_use $delay_cells
+puts "eco: delay cells at $padded stubborn ends: [scene_line] ([step_time])"
+
+# -----------------------------------------------------------------------------
+# 4. Legalize the repairs, fill, route
+# -----------------------------------------------------------------------------
+lassign [legalize_changes $repaired] count nets
+if {[llength $fillers] > 0} {
+  filler_placement $fillers
+}
+global_connect
+set wires [take_off_wires $nets]
+puts "eco: legalized $count new and resized cells, fillers back; wires of $wires nets taken off ([step_time])"
+route_changes "repairs routed"
+
+write_db $::env(ECO_DB_OUT)
+write_def $::env(ECO_DEF_OUT)
+
+puts "eco: output [hold_cells]; router violations [router_violations]"
+puts "eco: output [scene_line] ([step_time])"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
