@@ -149,6 +149,71 @@ $(TOP_BUILD)/stamps/route:
 	@grep -E "^(worst slack|tns|corner )" $(TOP_REPORTS)/route_timing_*.rpt
 	touch $@
 
+# ECO: the saved copy of the routed database is taken once from the route
+# stage; a 5_route.odb that the ECO wrote is never taken for it.
+$(TOP_ECO_INPUT):
+	@mkdir -p $(@D)
+	@if test -f $(TOP_ECO)/output.sha256 && sha256sum --status -c $(TOP_ECO)/output.sha256; then \
+	  echo "$(TOP_RESULTS)/5_route.odb is the ECO's output, not the route stage's: make route-top again"; exit 1; fi
+	cp $(TOP_RESULTS)/5_route.odb $@.tmp
+	mv $@.tmp $@
+
+# Hold-cell tables of a database, one laypnr session a mode and corner, two
+# threads each and THREADS in all, and from the first session the graph of
+# the hold cells: $(call top_eco_tables,DATABASE,FOLDER)
+TOP_ECO_JOBS = $(shell echo $$(( $(THREADS) / 2 > 0 ? $(THREADS) / 2 : 1 )))
+
+top_eco_tables = rm -rf $(2) && mkdir -p $(2) && \
+  printf '%s\n' $(foreach mode,$(TOP_ECO_MODES),$(mode):slow $(mode):fast) | \
+  ECO_DB=$(1) ECO_DIR=$(2) \
+  ECO_SLOW_LIBS="$(strip $(TOP_SLOW_LIBS))" ECO_FAST_LIBS="$(strip $(TOP_FAST_LIBS))" \
+  ECO_WIRE_RC=flow/top/wire_rc.tcl ECO_RCX=$(ASAP7_DIR)/rcx_patterns.rules LAYPNR=$(LAYPNR) \
+  xargs -P $(TOP_ECO_JOBS) -n 1 sh -c 'm=$${0%%:*}; c=$${0\#*:}; \
+    if [ $$c = slow ]; then libs="$$ECO_SLOW_LIBS"; else libs="$$ECO_FAST_LIBS"; fi; \
+    graph=; if [ $$0 = $(firstword $(TOP_ECO_MODES)):slow ]; then graph=$$ECO_DIR/graph.txt; fi; \
+    ECO_LIBS="$$libs" ECO_SDC=constraints/top/$$m.sdc ECO_TABLE=$$ECO_DIR/$${m}_$$c.txt ECO_LABEL=$$m/$$c ECO_GRAPH=$$graph \
+    $$LAYPNR -threads 2 -exit flow/top/eco_tables.tcl > $$ECO_DIR/$${m}_$$c.log 2>&1 \
+      || { echo "eco_tables: $$m/$$c failed, see $$ECO_DIR/$${m}_$$c.log"; exit 255; }'
+
+# The ECO itself: tables of the routed copy, the cells to remove, the edit
+# and route, then the three modes' timing reports as the route stage writes
+# them and the tables of the result.
+$(TOP_BUILD)/stamps/eco:
+	@mkdir -p $(TOP_ECO) $(TOP_REPORTS)
+	rm -f $(TOP_ECO)/output.sha256
+	$(call top_eco_tables,$(TOP_ECO_INPUT),$(TOP_ECO)/tables_in)
+	@grep -h "eco_tables:" $(TOP_ECO)/tables_in/*.log
+	python3 flow/top/eco_select.py $(TOP_ECO)/tables_in/*_*.txt --graph $(TOP_ECO)/tables_in/graph.txt \
+	  --margin $(TOP_ECO_KEEP) -o $(TOP_ECO)/remove.txt
+	ECO_DB_IN=$(TOP_ECO_INPUT) \
+	ECO_DB_REMOVED=$(TOP_ECO)/5_route.removed.odb \
+	ECO_DB_OUT=$(TOP_ECO)/5_route.eco.odb \
+	ECO_DEF_OUT=$(TOP_ECO)/$(TOP_TOP).eco.def \
+	ECO_SLOW_LIBS="$(strip $(TOP_SLOW_LIBS))" \
+	ECO_FAST_LIBS="$(strip $(TOP_FAST_LIBS))" \
+	ECO_MODES="$(TOP_ECO_MODES)" \
+	ECO_SDC_DIR=constraints/top \
+	ECO_WIRE_RC=flow/top/wire_rc.tcl \
+	ECO_RCX=$(ASAP7_DIR)/rcx_patterns.rules \
+	ECO_REMOVE=$(TOP_ECO)/remove.txt \
+	ECO_DONT_USE="$(TOP_DONT_USE)" \
+	ECO_HOLD_MARGIN=5 \
+	ECO_HOLD_HOOK=tools/hooks/top_eco_hold.tcl \
+	ECO_SLEW_SETUP_GUARD=150 \
+	ECO_ROUTE_ITERATIONS=10 \
+	ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 \
+	$(LAYPNR) -threads $(THREADS) -exit flow/top/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
+	  || { grep "^eco:" $(TOP_ECO)/eco.log; tail -5 $(TOP_ECO)/eco.log; exit 1; }
+	cp $(TOP_ECO)/5_route.eco.odb $(TOP_RESULTS)/5_route.odb
+	sha256sum $(TOP_RESULTS)/5_route.odb > $(TOP_ECO)/output.sha256
+	$(foreach mode,func shift mbist, \
+	  $(call top_timing,$(TOP_RESULTS)/5_route.odb,constraints/top/$(mode).sdc,$(TOP_REPORTS)/eco_timing_$(mode).rpt,1,$(ASAP7_DIR)/rcx_patterns.rules);)
+	$(call top_eco_tables,$(TOP_RESULTS)/5_route.odb,$(TOP_ECO)/tables_out)
+	@grep -h "^eco:" $(TOP_ECO)/eco.log
+	@grep -h "eco_tables:" $(TOP_ECO)/tables_out/*.log
+	@grep -E "^(worst slack|tns|corner )" $(TOP_REPORTS)/eco_timing_*.rpt
+	touch $@
+
 # Filler cells and the final report write 6_final.odb, .def and .v, then the
 # platform's layer map merges the cells, the tile and the SRAM into the GDS.
 $(TOP_BUILD)/stamps/final:
