@@ -23,7 +23,7 @@ help:
 	@echo "make figures-top   cell figures of the routed top"
 	@echo "make checks-bad   each check on a damaged copy of a layout, which must fail"
 	@echo "make clean-tile"
-	@echo "make synth-top floorplan-top place-top cts-top route-top final-top early-top"
+	@echo "make synth-top floorplan-top place-top cts-top route-top eco-top final-top early-top"
 
 # =============================================================================
 # Content stamps
@@ -168,7 +168,7 @@ clean-tile:
 # Top
 # =============================================================================
 # The top's sources, stages and the recipes of its targets come from top.mk.
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top early-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top early-top
 
 -include flow/top/top.mk
 

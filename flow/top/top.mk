@@ -6,7 +6,7 @@
 
 .PHONY: help-top
 help-top:
-	@echo "make tile-views-top synth-top floorplan-top bumps-top grid-ir-top place-top cts-top route-top final-top"
+	@echo "make tile-views-top synth-top floorplan-top bumps-top grid-ir-top place-top cts-top route-top eco-top final-top"
 	@echo "make check-floorplan-top check-chains-top figures-top early-top clean-top"
 
 TOP_TOP   := keygen_top
@@ -151,10 +151,36 @@ route-top: $(TOP_BUILD)/stamps/route
 $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/cts $(call hashed,top,$(TOP_CONFIG) flow/top/fastroute.tcl flow/top/pre_global_route.tcl tools/hooks/top_post_route.tcl)
 
 # =============================================================================
+# ECO on the routed top
+# =============================================================================
+# The route stage's 5_route.odb is saved once as it stands; the ECO reads
+# that copy and writes the 5_route.odb that the final stage reads, so that
+# a rerun starts from the same input. First the hold slack of each hold cell
+# in each mode at each corner, one corner a session, then the cells that the
+# routed layout does not need go, the remaining misses are mended, the
+# scan_out ports get their buffers and the touched nets are routed again.
+# TOP_ECO_KEEP is the hold slack, in ps, that a removal must leave at every
+# path through the cells it takes out, in every mode and corner.
+TOP_ECO        := $(TOP_BUILD)/eco
+TOP_ECO_INPUT  := $(TOP_ECO)/5_route.routed.odb
+TOP_ECO_MODES  := func shift mbist
+TOP_ECO_KEEP   := 15
+TOP_ECO_INPUTS := $(TOP_CONFIG) $(TOP_SDCS) flow/top/wire_rc.tcl flow/top/report_timing.tcl \
+                  flow/top/eco_tables.tcl flow/top/eco_select.py flow/top/eco.tcl \
+                  tools/hooks/top_eco_hold.tcl
+
+.PHONY: eco-top
+eco-top: $(TOP_BUILD)/stamps/eco
+
+$(TOP_ECO_INPUT): $(TOP_BUILD)/stamps/route
+$(TOP_BUILD)/stamps/eco: $(TOP_ECO_INPUT) $(call hashed,top,$(TOP_ECO_INPUTS))
+
+# =============================================================================
 # Final stage
 # =============================================================================
 # Filler cells, the final database, DEF and netlist, and the GDS with the
-# tile's own GDS merged in. Then the pictures of the routed top.
+# tile's own GDS merged in, from the ECO's database. Then the pictures of
+# the routed top.
 TOP_FINAL_FILES := $(addprefix $(TOP_BUILD)/$(TOP_TOP),.def .v .gds)
 TOP_TILE_GDS    := $(TILE_BUILD)/keygen_tile.gds
 
@@ -162,7 +188,7 @@ TOP_TILE_GDS    := $(TILE_BUILD)/keygen_tile.gds
 final-top: $(TOP_FINAL_FILES) $(TOP_BUILD)/route.png $(TOP_BUILD)/route_small.png
 
 $(TOP_TILE_GDS): $(TILE_BUILD)/stamps/final
-$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/stamps/route $(call hashed,top,$(TOP_TILE_GDS))
+$(TOP_BUILD)/stamps/final: $(TOP_BUILD)/stamps/eco $(call hashed,top,$(TOP_TILE_GDS))
 $(TOP_FINAL_FILES): $(TOP_BUILD)/stamps/final
 $(TOP_BUILD)/route.png $(TOP_BUILD)/route_small.png: $(TOP_BUILD)/$(TOP_TOP).def flow/top/image.tcl
 
