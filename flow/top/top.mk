@@ -159,13 +159,25 @@ $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/cts $(call hashed,top,$(TOP_CONFI
 # in each mode at each corner, one corner a session, then the cells that the
 # routed layout does not need go, the remaining misses are mended, the
 # scan_out ports get their buffers and the touched nets are routed again.
+#
 # TOP_ECO_KEEP is the hold slack, in ps, that a removal must leave at every
-# path through the cells it takes out, in every mode and corner.
-TOP_ECO        := $(TOP_BUILD)/eco
-TOP_ECO_INPUT  := $(TOP_ECO)/5_route.routed.odb
-TOP_ECO_MODES  := func shift mbist
-TOP_ECO_KEEP   := 15
-TOP_ECO_INPUTS := $(TOP_CONFIG) $(TOP_SDCS) flow/top/wire_rc.tcl flow/top/report_timing.tcl \
+# path through the cells it takes out, in every mode and corner: above the
+# hold repair's margin, with some 10 ps for the wires of the joined nets,
+# which the router draws anew, and for sign-off, which read hold up to
+# 6 ps below laypnr on R09. TOP_ECO_HOLD_MARGIN is the hold repair's margin,
+# in ps. A margin of 8 ps was tried on R09: it added 25 hold cells more, and
+# the second detailed route then left 16 opens and 11,600 violations, where
+# 5 ps left every net routed. Nets over a slew or load limit whose paths
+# have less setup slack than TOP_ECO_SLEW_GUARD, in ps, are not repaired
+# (eco.tcl). This file is an input of the stage, so that a change of these
+# settings runs it again.
+TOP_ECO             := $(TOP_BUILD)/eco
+TOP_ECO_INPUT       := $(TOP_ECO)/5_route.routed.odb
+TOP_ECO_MODES       := func shift mbist
+TOP_ECO_KEEP        := 15
+TOP_ECO_HOLD_MARGIN := 5
+TOP_ECO_SLEW_GUARD  := 150
+TOP_ECO_INPUTS := flow/top/top.mk $(TOP_CONFIG) $(TOP_SDCS) flow/top/wire_rc.tcl flow/top/report_timing.tcl \
                   flow/top/eco_tables.tcl flow/top/eco_select.py flow/top/eco.tcl \
                   tools/hooks/top_eco_hold.tcl
 
