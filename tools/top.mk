@@ -197,9 +197,9 @@ $(TOP_BUILD)/stamps/eco:
 	ECO_RCX=$(ASAP7_DIR)/rcx_patterns.rules \
 	ECO_REMOVE=$(TOP_ECO)/remove.txt \
 	ECO_DONT_USE="$(TOP_DONT_USE)" \
-	ECO_HOLD_MARGIN=5 \
+	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	ECO_HOLD_HOOK=tools/hooks/top_eco_hold.tcl \
-	ECO_SLEW_SETUP_GUARD=150 \
+	ECO_SLEW_SETUP_GUARD=$(TOP_ECO_SLEW_GUARD) \
 	ECO_ROUTE_ITERATIONS=10 \
 	ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 \
 	$(LAYPNR) -threads $(THREADS) -exit flow/top/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
