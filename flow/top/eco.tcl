@@ -1,18 +1,6 @@
 # =============================================================================
 # eco.tcl : ECO on the routed top, between routing and the final stage
 # =============================================================================
-# Reads the saved copy of the route stage's database and
-#   1. takes out the hold cells that the extracted routed layout does not
-#      need (the list of eco_select.py, from the tables of eco_tables.tcl),
-#   2. buffers the scan_out ports that the scan stitch left without a port
-#      buffer,
-#   3. mends the hold misses that remain, and the slew and load misses, in
-#      every mode and corner at once, so that no repair for one mode breaks
-#      another, and pads the ends that the repair leaves with a delay cell,
-#   4. legalizes the new and resized cells alone, puts the fillers back, and
-#      routes the touched nets again, globally and then in detail,
-# and writes the database that the final stage reads, and its DEF.
-#
 # Each mode's constraints time it at both corners, one scene a mode and
 # corner with that corner's Liberty alone, so that a divided clock keeps its
 # own corner's latency.

@@ -165,7 +165,7 @@ $(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/cts $(call hashed,top,$(TOP_CONFI
 # path through the cells it takes out, in every mode and corner: above the
 # hold repair's margin, with some 10 ps for the wires of the joined nets,
 # which the router draws anew, and for sign-off, which read hold up to
-# 6 ps below laypnr on R09. TOP_ECO_HOLD_MARGIN is the hold repair's margin,
+# 6 ps below the layout timing on R09. TOP_ECO_HOLD_MARGIN is the hold repair's margin,
 # in ps. A margin of 8 ps was tried on R09: it added 25 hold cells more, and
 # the second detailed route then left 16 opens and 11,600 violations, where
 # 5 ps left every net routed. Nets over a slew or load limit whose paths
