@@ -140,6 +140,12 @@ export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
 export TOP_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 8
 
+# Setup is repaired after the tree and on the global route with 75 ps in
+# hand. The closed R10 route was up to 124 ps late, on paths that met with
+# nothing to spare on the tree stage's estimates (the trunk to bank 3, the
+# word registers' readout mux), because routed wires detour round the tiles.
+export SETUP_SLACK_MARGIN     = 75
+
 # =============================================================================
 # Routing
 # =============================================================================
