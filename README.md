@@ -144,13 +144,29 @@ run the whole sign-off of each level; only SIGNOFF PASS is signed off.
   `signoff/pending`; the scan shift simulation of the final netlists and the
   equivalence tool's proof of the top stand in.
 - Mutants at the top: the draw has 30 in all and 20 in control logic, with
-  bars of 85% and 70%. The splitter's level-width limit now fails the bench.
-  The survivors that remain are judged unobservable at the ports within the
-  interface specification: the acknowledge term of the AXI write start (only
-  the response time moves), AWVALID in the write-address capture, the copy
-  term of BUSY after a core reset (reset lasts at least 8 cycles), the
-  tile-read flag of a COMMAND write, the BIST drain count, and the shift-B
-  phase held at 1, which the RTL testbench cannot see.
+  bars of 85% and 70%. A test that writes every SRAM from the word staged in
+  test mode kills the shift-B phase mutant. The five survivors of the last
+  full draw change nothing that the interface specification defines at the
+  ports:
+  - `!acknowledge` stuck at 1 in the AXI write start: in the functional mode
+    the acknowledge always falls one core cycle after the request, before
+    the next `axi_clk` edge, and in test mode a waiting write only starts a
+    cycle earlier; the response time is free (section 7).
+  - `s_axi_awvalid` stuck at 1 in the write-address capture: the register
+    then follows the address only while the channel is empty and freezes at
+    the handshake with the same value.
+  - `copy_active` stuck at 0 in BUSY: BUSY differs only for one cycle while
+    a core reset that dropped a read copy is still in effect, and a reset
+    lasts at least eight cycles (section 9.1), so no access is answered then.
+    After the word-register change this mutant is no longer drawn.
+  - `tile_reading` inverted in the COMMAND branch: a COMMAND write then sets
+    the tile-read flag for one cycle with its wait count at 0, which only
+    raises an acknowledge that is already high and loads read data that the
+    next access overwrites.
+  - `drain == 0` stuck at 1 in the BIST: `mbist_done` rises in cycle 1,281
+    instead of 1,283, after the last of the 1,280 operations and within
+    cycle 1,290; only a faulty SRAM, which the ports cannot make, would show
+    a fail bit after it.
 - The locked limits give `test_rst_n` no budget in shift; the constraints
   time its release at the pin against the falling `test_clk` edge.
 - The equivalence tool (see `tools/`) proves the tile's and the top's final
