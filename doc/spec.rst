@@ -404,10 +404,9 @@ is balanced to the clock latency in the tile's timing views.
 
 Each clock domain has its own active-low reset (``rst_n``, ``axi_rst_n``,
 ``test_rst_n``), synchronized on that clock by a ``reset_sync`` in both
-assertion and release. The core and AXI reset synchronizers run on the
-group-A and AXI clock muxes' outputs, as leaves of those trees, and are not
-scan flops. On the raw pins, every path from a synchronizer to the tree's
-leaves needed hold cells worth the tree's latency (run records R09, R11). In test mode every synchronizer is bypassed, so the tester controls
+assertion and release. The core and AXI reset synchronizers sit on the raw
+``clk`` and ``axi_clk`` pins, ahead of the clock muxes, and are not scan
+flops. In test mode every synchronizer is bypassed, so the tester controls
 reset. The synchronized reset is a plain synchronous input to the registers
 of its domain, because no ASAP7 scan flop has an asynchronous reset. The
 synchronized core reset is registered once more in each zone (the field

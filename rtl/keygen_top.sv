@@ -73,19 +73,15 @@ module keygen_top #(
     .scan_out   (scan_out)
   );
 
-  // The synchronizers run on the muxed clocks, as leaves of their trees, so
-  // that the zone copies and the AXI slave take their edge as balanced
-  // registers. On the raw pins, every path from them to a tree leaf needed
-  // hold padding worth the tree's latency (R09, R11).
   reset_sync u_core_reset (
-    .clk       (clock_a),
+    .clk       (clk),
     .rst_pin_n (rst_n),
     .test_mode (test_mode),
     .rst_n     (core_rst_n)
   );
 
   reset_sync u_axi_reset (
-    .clk       (clock_axi),
+    .clk       (axi_clk),
     .rst_pin_n (axi_rst_n),
     .test_mode (test_mode),
     .rst_n     (axi_sync_rst_n)

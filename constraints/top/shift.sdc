@@ -35,9 +35,15 @@ set_case_analysis 1 [get_ports scan_en]
 # The BIST stays idle in shift
 set_case_analysis 0 [get_ports mbist_mode]
 
-# The tester stops clk and axi_clk while it shifts. They reach only the
-# deselected mux inputs.
+# The tester stops clk and axi_clk while it shifts. They reach only their
+# reset synchronizers and the deselected mux inputs.
 set_case_analysis 0 [get_ports {clk axi_clk}]
+
+# The two flops of each reset synchronizer (u_core_reset and u_axi_reset)
+# therefore take no clock edge in this mode, and test_mode passes the reset
+# pins around them. Their four D pins have no check to time, and the timer
+# lists them as unconstrained endpoints. No exception removes them from that
+# list, and none is set, because no path into them can exist here.
 
 # -----------------------------------------------------------------------------
 # On-chip variation
