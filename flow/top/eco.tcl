@@ -409,6 +409,44 @@ set wires [take_off_wires $nets]
 puts "eco: legalized $count new and resized cells, fillers back; wires of $wires nets taken off ([step_time])"
 route_changes "repairs routed"
 
+# -----------------------------------------------------------------------------
+# 5. Violations left by the router
+# -----------------------------------------------------------------------------
+# The nets named in the router's markers lose their wires and are routed
+# again, for up to three rounds while the count falls. On R11 the last 42
+# stood in two crowded spots, at the gap by bank 3 and at tile 5's west edge.
+set net_type [[lindex [$block getNets] 0] getObjectType]
+proc marker_nets {category} {
+  set names {}
+  foreach marker [$category getMarkers] {
+    foreach source [$marker getSources] {
+      if {[$source getObjectType] == $::net_type} {
+        lappend names [$source getName]
+      }
+    }
+  }
+  foreach sub [$category getMarkerCategories] {
+    lappend names {*}[marker_nets $sub]
+  }
+  return $names
+}
+
+for {set round 1} {$round <= 3 && [router_violations] > 0} {incr round} {
+  set before [router_violations]
+  set names {}
+  foreach category [$block getMarkerCategories] {
+    if {[$category getName] eq "DRC"} {
+      lappend names {*}[marker_nets $category]
+    }
+  }
+  global_route -start_incremental
+  set wires [take_off_wires $names]
+  route_changes "violation round $round, wires of $wires nets taken off"
+  if {[router_violations] >= $before} {
+    break
+  }
+}
+
 write_db $::env(ECO_DB_OUT)
 write_def $::env(ECO_DEF_OUT)
 
