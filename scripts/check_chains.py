@@ -387,14 +387,15 @@ def check_design(design, args, report, tile_chains):
     report.result("every scan flop on exactly one chain", not missing and not double,
                   f"{len(missing)} on none, {len(double)} on several" + (f", e.g. {(missing + double)[0]}" if missing or double else ""))
 
-    # plain registers must be synchronizers, on the test clock or channel flops
+    # plain registers must be synchronizers, named plain ones, on the test
+    # clock or channel flops
     channel_flops = {chain.get("channel") for chain in chains}
     wrong = []
     for inst in design.master:
         if design.kind(inst) != "flop" or inst in channel_flops:
             continue
         root = design.clock_root(inst)
-        if any(fnmatch.fnmatchcase(inst, pattern) for pattern in args.sync):
+        if any(fnmatch.fnmatchcase(inst, pattern) for pattern in args.sync + args.plain_name):
             continue
         if root and root[0] == "port" and root[1] in args.plain_clock:
             continue
@@ -556,6 +557,7 @@ def main():
     parser.add_argument("--description", help="scan description CSV to compare with the layout")
     parser.add_argument("--sync", action="append", default=None, help="synchronizer instance pattern (default *sync*)")
     parser.add_argument("--plain-clock", action="append", default=None, help="clock port of plain registers (default test_clk)")
+    parser.add_argument("--plain-name", action="append", default=[], help="instance pattern of other registers kept plain")
     args = parser.parse_args()
     args.sync = args.sync or ["*sync*"]
     args.plain_clock = args.plain_clock or ["test_clk"]

@@ -216,11 +216,13 @@ check-floorplan-top: $(TOP_BUILD)/$(TOP_TOP).place.def build/tile/keygen_tile.pl
 	  --tile-def build/tile/keygen_tile.place.def --tile-config flow/tile/config.mk \
 	  --lef $(TOP_TILE_LEF)
 
-# Chains of both placed levels against the scan rules and the top's description
+# Chains of both placed levels against the scan rules and the top's
+# description. The zone copies of the core reset stay plain by name, as in
+# the scan swap (SCAN_EXCLUDE in flow/top/config.mk).
 .PHONY: check-chains-top
 check-chains-top: $(TOP_BUILD)/$(TOP_TOP).place.def $(TOP_SCAN_REPORT) build/tile/keygen_tile.place.def
 	python3 scripts/check_chains.py $< --tile-def build/tile/keygen_tile.place.def \
-	  --tile-lef $(TOP_TILE_LEF) --description $(TOP_SCAN_REPORT)
+	  --tile-lef $(TOP_TILE_LEF) --description $(TOP_SCAN_REPORT) --plain-name '*rst_n?_DFF_P_'
 
 # Cell figures of the routed top, against the tile's limits. The tiles and
 # SRAMs are macros and stay out of every figure, so utilization is that of
