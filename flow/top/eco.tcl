@@ -10,7 +10,8 @@
 # (mode names), ECO_SDC_DIR (mode.sdc inside), ECO_WIRE_RC, ECO_RCX,
 # ECO_REMOVE (cells to remove, one a line), ECO_DONT_USE, ECO_HOLD_MARGIN
 # (ps), ECO_HOLD_HOOK (optional script that repairs hold in place of the
-# plain repair_timing), ECO_SLEW_SETUP_GUARD (ps), ECO_ROUTE_ITERATIONS,
+# plain repair_timing), ECO_REPAIR (0 leaves the repair out),
+# ECO_SLEW_SETUP_GUARD (ps), ECO_ROUTE_ITERATIONS,
 # ECO_MIN_LAYER, ECO_MAX_LAYER.
 
 set t_start [clock seconds]
@@ -273,93 +274,95 @@ write_db $::env(ECO_DB_REMOVED)
 # Every scene at once, so that no repair for one mode or corner breaks
 # another. The slew and load repair touches only the nets that break a
 # limit: on the routed top the repair's own wire-length and block-edge
-# rules would buffer thousands of nets that meet every limit.
+# rules would buffer thousands of nets that meet every limit. With
+# ECO_REPAIR at 0 the step is left out (see flow/top/top.mk).
 set repaired [cell_masters]
-global_route -start_incremental
+if {$::env(ECO_REPAIR)} {
+  global_route -start_incremental
 
-proc limit_nets {} {
-  set nets {}
-  foreach kind {-max_slew -max_capacitance} {
-    with_output_to_variable text {
-      report_check_types $kind -violators
+  proc limit_nets {} {
+    set nets {}
+    foreach kind {-max_slew -max_capacitance} {
+      with_output_to_variable text {
+        report_check_types $kind -violators
+      }
+      foreach line [split $text "\n"] {
+        if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+          continue
+        }
+        set pin [get_pins -quiet $name]
+        if {$pin ne ""} {
+          set net [get_nets -quiet -of_objects $pin]
+        } else {
+          set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
+        }
+        if {$net ne ""} {
+          lappend nets [get_full_name $net]
+        }
+      }
     }
-    foreach line [split $text "\n"] {
-      if {![regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    return [lsort -unique $nets]
+  }
+
+  # Worst setup slack of the paths through a net, at any of its pins
+  proc net_setup_slack {name} {
+    set worst inf
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      return $worst
+    }
+    foreach iterm [$net getITerms] {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
         continue
       }
-      set pin [get_pins -quiet $name]
-      if {$pin ne ""} {
-        set net [get_nets -quiet -of_objects $pin]
-      } else {
-        set net [get_nets -quiet -of_objects [get_ports -quiet $name]]
-      }
-      if {$net ne ""} {
-        lappend nets [get_full_name $net]
+      set slack [get_property $pin slack_max]
+      if {[string is double -strict $slack] && $slack < $worst} {
+        set worst $slack
       }
     }
-  }
-  return [lsort -unique $nets]
-}
-
-# Worst setup slack of the paths through a net, at any of its pins
-proc net_setup_slack {name} {
-  set worst inf
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} {
     return $worst
   }
-  foreach iterm [$net getITerms] {
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq ""} {
+
+  # A repaired net is routed anew, and in the crowded channels its new wires
+  # can run far slower than the estimate: on R09 a buffered field net to a
+  # tile pin gained 134 ps. So nets whose paths have less setup slack than
+  # ECO_SLEW_SETUP_GUARD keep their slew misses, and are listed.
+  set bad {}
+  set spared {}
+  foreach name [limit_nets] {
+    set slack [net_setup_slack $name]
+    if {$slack < $::env(ECO_SLEW_SETUP_GUARD)} {
+      lappend spared [format "%s (%.1f ps)" $name $slack]
+    } else {
+      lappend bad $name
+    }
+  }
+  set bad [lsort $bad]
+  puts "eco: [llength $spared] nets over a limit left alone, with under $::env(ECO_SLEW_SETUP_GUARD) ps of setup slack: [join $spared {, }]"
+  set keep {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set slack [get_property $pin slack_max]
-    if {[string is double -strict $slack] && $slack < $worst} {
-      set worst $slack
+    if {[lsearch -sorted $bad [$net getName]] < 0 && ![$net isDoNotTouch]} {
+      lappend keep $net
     }
   }
-  return $worst
-}
+  foreach net $keep {
+    $net setDoNotTouch 1
+  }
+  repair_design
+  foreach net $keep {
+    $net setDoNotTouch 0
+  }
+  puts "eco: repair_design on [llength $bad] nets over a slew or load limit, [llength [limit_nets]] nets over one left; [scene_line] ([step_time])"
 
-# A repaired net is routed anew, and in the crowded channels its new wires
-# can run far slower than the estimate: on R09 a buffered field net to a
-# tile pin gained 134 ps. So nets whose paths have less setup slack than
-# ECO_SLEW_SETUP_GUARD keep their slew misses, and are listed.
-set bad {}
-set spared {}
-foreach name [limit_nets] {
-  set slack [net_setup_slack $name]
-  if {$slack < $::env(ECO_SLEW_SETUP_GUARD)} {
-    lappend spared [format "%s (%.1f ps)" $name $slack]
-  } else {
-    lappend bad $name
-  }
-}
-set bad [lsort $bad]
-puts "eco: [llength $spared] nets over a limit left alone, with under $::env(ECO_SLEW_SETUP_GUARD) ps of setup slack: [join $spared {, }]"
-set keep {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[lsearch -sorted $bad [$net getName]] < 0 && ![$net isDoNotTouch]} {
-    lappend keep $net
-  }
-}
-foreach net $keep {
-  $net setDoNotTouch 1
-}
-repair_design
-foreach net $keep {
-  $net setDoNotTouch 0
-}
-puts "eco: repair_design on [llength $bad] nets over a slew or load limit, [llength [limit_nets]] nets over one left; [scene_line] ([step_time])"
-
-# The HB delay cells are freed for hold repair as in the route stage.
-set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-unset_dont_use $delay_cells
-if {[info exists ::env(ECO_HOLD_HOOK)] && $::env(ECO_HOLD_HOOK) ne ""} {
-  source $::env(ECO_HOLD_HOOK)
+  # The HB delay cells are freed for hold repair as in the route stage.
+  set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  if {[info exists ::env(ECO_HOLD_HOOK)] && $::env(ECO_HOLD_HOOK) ne ""} {
+    source $::env(ECO_HOLD_HOOK)
 } else {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
@@ -397,6 +400,10 @@ for {set round 1} {$round <= 3} {incr round} {
 set_dont_use $delay_cells
 puts "eco: delay cells at $padded stubborn ends: [scene_line] ([step_time])"
 
+} else {
+  puts "eco: hold, slew and load repair left out ([step_time])"
+}
+
 # -----------------------------------------------------------------------------
 # 4. Legalize the repairs, fill, route
 # -----------------------------------------------------------------------------
@@ -407,7 +414,9 @@ if {[llength $fillers] > 0} {
 global_connect
 set wires [take_off_wires $nets]
 puts "eco: legalized $count new and resized cells, fillers back; wires of $wires nets taken off ([step_time])"
-route_changes "repairs routed"
+if {$count > 0 || $wires > 0} {
+  route_changes "repairs routed"
+}
 
 # -----------------------------------------------------------------------------
 # 5. Violations left by the router

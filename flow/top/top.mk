@@ -178,6 +178,12 @@ TOP_ECO_MODES       := func shift mbist
 TOP_ECO_KEEP        := 15
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_SLEW_GUARD  := 150
+
+# The hold, slew and load repair is left out. On R11 the route stage ended
+# with no router violation, and the repair of 39 nets over a slew limit left
+# 42, which three rounds of re-routing their nets brought only to 30. The
+# removal of hold cells and the scan_out port buffers routed clean.
+TOP_ECO_REPAIR      := 0
 TOP_ECO_INPUTS := flow/top/top.mk $(TOP_CONFIG) $(TOP_SDCS) flow/top/wire_rc.tcl flow/top/report_timing.tcl \
                   flow/top/eco_tables.tcl flow/top/eco_select.py flow/top/eco.tcl \
                   tools/hooks/top_eco_hold.tcl
