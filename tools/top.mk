@@ -200,6 +200,7 @@ $(TOP_BUILD)/stamps/eco:
 	ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	ECO_HOLD_HOOK=tools/hooks/top_eco_hold.tcl \
 	ECO_SLEW_SETUP_GUARD=$(TOP_ECO_SLEW_GUARD) \
+	ECO_REPAIR=$(TOP_ECO_REPAIR) \
 	ECO_ROUTE_ITERATIONS=10 \
 	ECO_MIN_LAYER=M2 ECO_MAX_LAYER=M7 \
 	$(LAYPNR) -threads $(THREADS) -exit flow/top/eco.tcl > $(TOP_ECO)/eco.log 2>&1 \
