@@ -263,8 +263,8 @@ Table 3 lists the findings that came from building the layout.
        column registers stand in strips along the SRAM pins.
      - R07, +test=commands, +test=resets, model test of a core reset during
        a read copy
-     - miss: bench and model pass; global route 14.2% over and the detailed
-       route does not close (13,456 violations, R09), listed
+     - replaced by the word registers of DR-22 (R10), after the global
+       route stayed 14.2% over and 13,456 router violations were left (R09)
 
 4 Findings on the revised floorplan
 ===================================
@@ -302,7 +302,9 @@ reading (DR-25 to DR-32).
        and cut, every cut under 70% (specification, section 12.2).
      - track budget table, global route at most 0.5% of gcells over,
        detailed route with zero violations
-     - open: budget has 22 of 48 bands at 70% or more; R10
+     - miss: the detailed route closes with no router violation (R11),
+       but the global route stays 7% of the die over, 145% at most, and the
+       budget has 22 of 48 bands at 70% or more
    * - DR-23
      - Horizontal M6 bands through the tiles cannot cross the SRAMs. Over
        an SRAM M6 is the only horizontal layer and a tile's 513 field wires
@@ -333,7 +335,8 @@ reading (DR-25 to DR-32).
      - The farther branch runs over the east SRAM column on M5 and M7 (692
        and 519 tracks, 42% for 513 nets). The specification states it.
      - global route of the gap and the east SRAM column
-     - open: R10
+     - open: the gap by ``config_access`` is the global route's tightest
+       spot in R10 and R11 (142% to 145%)
    * - DR-26
      - The vertical cut through the east SRAM column carries 3,404 to 3,483
        nets on 5,046 M4 and M6 tracks (67.5% to 69.0%) before the top's M6
@@ -361,7 +364,7 @@ reading (DR-25 to DR-32).
      - Hold repair at the SRAM pins on the extracted layout at FF, with the
        hold cells counted in the top's 7%.
      - hold at FF in func and mbist at sign-off, hold-cell area script
-     - open: R10
+     - hold at FF in func and mbist passes at sign-off (R11)
    * - DR-29
      - The AXI slave sampled the copy of the core reset in
        ``config_access``, so its readies fell up to one ``axi_clk`` cycle
@@ -371,7 +374,7 @@ reading (DR-25 to DR-32).
      - The slave samples the synchronizer output, one edge ahead of the
        zone copies.
      - +test=resets (readies in a core reset)
-     - fixed in the RTL; bench run pending
+     - fixed in the RTL; +test=resets passes on the RTL
    * - DR-30
      - The zone copies were scan flops. In shift they load scan data, so
        the interface specification's test-mode reset timing was false, and
@@ -381,7 +384,8 @@ reading (DR-25 to DR-32).
      - The copies are plain flops, left out of the chains. Each SRAM's
        ``ce_in`` and ``we_in`` are also gated by its zone's reset.
      - scan shift simulation on the final netlist, +test=shift
-     - fixed in the RTL and the scan step; runs pending
+     - fixed in the RTL and the scan step; the scan shift simulation of
+       the R11 final netlist passes (40 of 40 chains)
    * - DR-31
      - The staging and word registers have no reset and differ after
        power-up or a shift, so a write command after writing DATA 0 alone
@@ -400,7 +404,7 @@ reading (DR-25 to DR-32).
      - Counts taken from the new netlist's scan description, and the
        copies' reason given as the fan-out of one zone.
      - scan description of the placed top
-     - open: counts to be taken from R10
+     - open: the group counts in the specification are not yet retaken
 
 The same reading worked these cases through and found them sound: the west
 SRAM column's cut (52%), the west tile column's cut (39%), the word-register
