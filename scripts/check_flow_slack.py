@@ -16,13 +16,13 @@ import re
 import sys
 
 
-def pending_rows(path):
+def pending_rows(path, prefix="flow/"):
     rows = {}
     if not path.exists():
         return rows
     for line in path.read_text().splitlines():
         words = line.split(None, 1)
-        if words and words[0].startswith("flow/"):
+        if words and words[0].startswith(prefix) and ":" not in words[0]:
             rows[words[0]] = words[1] if len(words) > 1 else ""
     return rows
 
