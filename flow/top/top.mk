@@ -6,7 +6,7 @@
 
 .PHONY: help-top
 help-top:
-	@echo "make tile-views-top synth-top floorplan-top bumps-top grid-ir-top place-top cts-top route-top eco-top final-top"
+	@echo "make tile-views-top synth-top floorplan-top bumps-top grid-ir-top grid-ir-shift-top place-top cts-top route-top eco-top final-top"
 	@echo "make check-floorplan-top check-chains-top figures-top early-top clean-top"
 
 TOP_TOP   := keygen_top
@@ -103,6 +103,13 @@ flow/top/bumps.toml: $(TOP_BUILD)/stamps/floorplan flow/top/bumps.tcl
 grid-ir-top: $(TOP_BUILD)/ir/grid_ir.log
 
 $(TOP_BUILD)/ir/grid_ir.log: flow/top/bumps.toml flow/top/grid_ir.tcl flow/top/wire_rc.tcl
+
+# The grid-only run knows the functional estimate alone, so the shift
+# workload's drop at 1.25 times has no check yet. The target fails to keep
+# that drop from being taken as checked.
+.PHONY: grid-ir-shift-top
+grid-ir-shift-top:
+	@echo "grid-ir-shift-top: FAIL, flow/top/grid_ir.tcl has no shift power estimate"; exit 1
 
 # =============================================================================
 # Placement
