@@ -22,6 +22,8 @@ help:
 	@echo "make check-chains-tile check-chains-top   scan chains of the placed layouts"
 	@echo "make figures-top   cell figures of the routed top"
 	@echo "make checks-bad   each check on a damaged copy of a layout, which must fail"
+	@echo "make signoff   every stage of both levels, the sign-off of each and the own checks"
+	@echo "make signoff-summary-bad   the sign-off summary on made-up failing inputs, which must fail"
 	@echo "make clean-tile"
 	@echo "make synth-top floorplan-top place-top cts-top route-top eco-top final-top early-top"
 
@@ -176,6 +178,13 @@ clean-tile:
 # Checks on damaged layouts
 # =============================================================================
 include flow/common/checks_bad.mk
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# Every stage of both levels, the sign-off of each and the project's own
+# checks. It takes over an hour and stays out of continuous integration.
+include flow/common/signoff.mk
 
 # =============================================================================
 # Tool commands
