@@ -81,6 +81,18 @@ database under `build/` and is redone when the content of its inputs changes.
 `signoff run signoff/keygen_tile.toml` and `signoff run signoff/keygen_top.toml`
 run the whole sign-off of each level; only SIGNOFF PASS is signed off.
 
+`make signoff` builds every stage of both levels in order, the top's ECO
+stage included, and stops at the first stage that fails. It then runs the
+whole sign-off of the tile and of the top, and every own check above with
+the cell figures, channels, chains and the grid-only drop, and prints one
+line for each with its log under `build/signoff/`. It fails unless each
+verdict is SIGNOFF PASS or SIGNOFF OPEN and each own check passes or has its
+key (such as `flat-timing/top`, listed in `flow/common/signoff.mk`) in
+`signoff/pending`. `SIGNOFF_RECORD=--record` makes it a recorded run. It
+takes over an hour and is not part of `make ci`, and it has not yet been run
+in full; `make signoff-summary-bad` shows its summary failing on made-up
+inputs.
+
 ## Layout of the repository
 
 | Folder | Contents |
@@ -133,6 +145,9 @@ run the whole sign-off of each level; only SIGNOFF PASS is signed off.
   `config_access` moved to the middle of the gap). The shift drop is within.
 - The grid-only drop run at 1.25 times the estimate gives 2.98% on VSS
   against the top's 2.5% on the wider die with 17 VSS bumps (2.47% before).
+- The grid-only drop run has the functional estimate alone, so the shift
+  workload's drop at 1.25 times has no own check, and `make
+  grid-ir-shift-top` fails until it has one.
 - The flow's extraction refuses the unclosed top route and writes no
   parasitics file, so flat timing reads parasitics that OpenROAD extracts
   from the final DEF, with the shorts as drawn. Its
