@@ -212,7 +212,9 @@ class Design:
         return None
 
     # Phase of a clock mux: the register behind its shift input and the
-    # parity of inversions from that register.
+    # parity of inversions from that register. Repeaters do not count
+    # towards the depth, because after the clock tree the shift clock can
+    # reach a mux through a dozen buffers.
     def phase(self, root):
         if root is None or root[0] != "cell":
             return None
@@ -232,7 +234,8 @@ class Design:
                 found.add((cell, flips % 2))
                 continue
             for pin in self.inputs(cell):
-                queue.append((self.pin_net.get((cell, pin)), flips + self.inverting(cell), depth + 1))
+                step = 0 if self.kind(cell) == "repeater" else 1
+                queue.append((self.pin_net.get((cell, pin)), flips + self.inverting(cell), depth + step))
         return min(found) if len(found) == 1 else None
 
 
