@@ -173,6 +173,36 @@ clean-tile:
 -include flow/top/top.mk
 
 # =============================================================================
+# Scan description
+# =============================================================================
+# doc/scan_chains.txt is written from the final netlists of both levels, as
+# they stand: these targets never start the flow. scan-description writes a
+# fresh copy into build/, and check-scan-description fails when the
+# committed copy differs from it.
+SCAN_DESCRIPTION       := doc/scan_chains.txt
+SCAN_DESCRIPTION_BUILD := build/scan_description
+SCAN_DESCRIPTION_TOP   := $(TOP_BUILD)/flow/results/asap7/$(TOP_TOP)/base/6_final.v
+SCAN_DESCRIPTION_TILE  := $(TILE_BUILD)/flow/results/asap7/$(TILE_TOP)/base/6_final.v
+SCAN_DESCRIPTION_LEFS   = $(wildcard $(ASAP7_LEF)/*.lef)
+
+# $(call scan_description,TOP_NETLIST,OUT), with the zone copies of the core
+# reset plain by name as in check-chains-top
+scan_description = python3 scripts/scan_description.py $(1) $(SCAN_DESCRIPTION_TILE) --out $(2) \
+  $(addprefix --lef ,$(SCAN_DESCRIPTION_LEFS)) --plain-name '*rst_n?_DFF_P_'
+
+.PHONY: scan-description check-scan-description scan-description-bad
+scan-description:
+	$(call scan_description,$(SCAN_DESCRIPTION_TOP),$(SCAN_DESCRIPTION_BUILD)/scan_chains.txt)
+
+check-scan-description: scan-description
+	@if cmp -s $(SCAN_DESCRIPTION) $(SCAN_DESCRIPTION_BUILD)/scan_chains.txt; then \
+	  echo "check-scan-description: $(SCAN_DESCRIPTION) matches the final netlists"; \
+	else \
+	  diff $(SCAN_DESCRIPTION) $(SCAN_DESCRIPTION_BUILD)/scan_chains.txt | head -20; \
+	  echo "check-scan-description: FAIL: $(SCAN_DESCRIPTION) differs from the final netlists"; exit 1; \
+	fi
+
+# =============================================================================
 # Checks on damaged layouts
 # =============================================================================
 include flow/common/checks_bad.mk
