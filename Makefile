@@ -183,7 +183,7 @@ SCAN_DESCRIPTION       := doc/scan_chains.txt
 SCAN_DESCRIPTION_BUILD := build/scan_description
 SCAN_DESCRIPTION_TOP   := $(TOP_BUILD)/flow/results/asap7/$(TOP_TOP)/base/6_final.v
 SCAN_DESCRIPTION_TILE  := $(TILE_BUILD)/flow/results/asap7/$(TILE_TOP)/base/6_final.v
-SCAN_DESCRIPTION_LEFS   = $(wildcard $(ASAP7_LEF)/*.lef)
+SCAN_DESCRIPTION_LEFS   = $(call asap7_lefs,RVT LVT SLVT) $(ASAP7_LEF)/fakeram7_64x256.lef
 
 # $(call scan_description,TOP_NETLIST,OUT), with the zone copies of the core
 # reset plain by name as in check-chains-top
@@ -201,6 +201,37 @@ check-scan-description: scan-description
 	  diff $(SCAN_DESCRIPTION) $(SCAN_DESCRIPTION_BUILD)/scan_chains.txt | head -20; \
 	  echo "check-scan-description: FAIL: $(SCAN_DESCRIPTION) differs from the final netlists"; exit 1; \
 	fi
+
+# The description must fail on a damaged top netlist: once with the
+# connection of scan_in[7] cut, once with a pin connection it cannot parse,
+# and once on the real netlists when 41 chains are expected.
+SCAN_DESCRIPTION_BAD     := $(SCAN_DESCRIPTION_BUILD)/bad
+SCAN_DESCRIPTION_CUT     := 0,/(scan_in\[7\])/s//(scan_in_7_cut)/
+SCAN_DESCRIPTION_GARBLED := 0,/\.SI(/s//.SI((/
+
+# $(call scan_description_bad,CASE,COPY,EDIT)
+scan_description_bad = sed '$(3)' $(SCAN_DESCRIPTION_TOP) > $(SCAN_DESCRIPTION_BAD)/$(2); \
+  if cmp -s $(SCAN_DESCRIPTION_TOP) $(SCAN_DESCRIPTION_BAD)/$(2); then \
+    echo "scan-description-bad: $(1): the netlist was not damaged"; exit 1; fi
+
+scan-description-bad:
+	@rm -rf $(SCAN_DESCRIPTION_BAD) && mkdir -p $(SCAN_DESCRIPTION_BAD)
+	@$(call checks_bad_inputs,scan-description,$(SCAN_DESCRIPTION_TOP) $(SCAN_DESCRIPTION_TILE))
+	@$(call scan_description_bad,cut,cut.v,$(SCAN_DESCRIPTION_CUT))
+	$(call scan_description,$(SCAN_DESCRIPTION_BAD)/cut.v,$(SCAN_DESCRIPTION_BAD)/cut.txt) \
+	  > $(SCAN_DESCRIPTION_BAD)/cut.log 2>&1; \
+	  $(call checks_bad_expect,scan-description cut,$(SCAN_DESCRIPTION_BAD)/cut.log,scan_in\[7\] feeds no chain)
+	@$(call scan_description_bad,garbled,garbled.v,$(SCAN_DESCRIPTION_GARBLED))
+	$(call scan_description,$(SCAN_DESCRIPTION_BAD)/garbled.v,$(SCAN_DESCRIPTION_BAD)/garbled.txt) \
+	  > $(SCAN_DESCRIPTION_BAD)/garbled.log 2>&1; \
+	  $(call checks_bad_expect,scan-description garbled,$(SCAN_DESCRIPTION_BAD)/garbled.log,garbled.v:[0-9]+: cannot parse)
+	$(call scan_description,$(SCAN_DESCRIPTION_TOP),$(SCAN_DESCRIPTION_BAD)/count.txt) --chains 41 \
+	  > $(SCAN_DESCRIPTION_BAD)/count.log 2>&1; \
+	  $(call checks_bad_expect,scan-description count,$(SCAN_DESCRIPTION_BAD)/count.log,40 chains traced .* 41 expected)
+	@for case in cut garbled count; do \
+	  [ ! -e $(SCAN_DESCRIPTION_BAD)/$$case.txt ] || { echo "scan-description-bad: $$case wrote a description"; exit 1; }; \
+	done
+	@echo "scan-description-bad: the description failed on every damaged input"
 
 # =============================================================================
 # Checks on damaged layouts
@@ -240,7 +271,7 @@ ci-function:
 ci-flow: final-tile eq-tile final-top eq-top
 
 ci-checks: ci-flow early-tile early-top check-floorplan-top check-chains-tile check-chains-top \
-           figures-tile checks-bad scan-sim-tile scan-sim-bad
+           figures-tile checks-bad scan-sim-tile scan-sim-bad scan-description-bad
 	signoff run signoff/keygen_tile.toml --only placement,macros,grid,routing -j $(THREADS) --out $(CI_OUT)/keygen_tile.layout
 	python3 scripts/check_flow_slack.py signoff/pending \
 	  tile:timing:build/tile/reports/route_timing.rpt \
