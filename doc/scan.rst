@@ -26,7 +26,7 @@ over the chains in use, where each top chain is counted with its tile chain.
 The five chains of the tile meet the same rule.
 
 Chain lengths, the register order and the polarity of each chain depend on the
-layout. They are given by the generated description of section 8, not by this
+layout. They are given by the generated descriptions of section 8, not by this
 document.
 
 Table 1 lists the ports used in shift.
@@ -64,10 +64,13 @@ south margin. The stitch finds the group
 of each register by tracing its clock back to its clock mux.
 
 ``test_mode`` and ``mbist_mode`` change only while all three resets are
-asserted. ``test_rst_n`` must be released on a falling edge of ``test_clk``
-(interface specification, section 9.2). In test mode its synchronizer is
-bypassed, so the divider leaves reset at the next rising edge, and that edge
-is an A edge. Table 2 gives the edges after the release.
+asserted. ``test_rst_n`` must be released on a falling edge of ``test_clk``,
+and in shift it is timed at its pin against that edge with an input delay of
+at most 0.5 ns (interface specification, section 9.2). In test mode its
+synchronizer is bypassed, so the divider leaves reset at the next rising
+edge. That edge is edge 1, and it is an A edge (``shift_a`` rises). Rising
+edges are counted from it in the rest of this document and in the generated
+description. Table 2 gives the edges after the release.
 
 .. table:: Table 2. Edges after the release of test_rst_n
 
@@ -213,14 +216,83 @@ Synchronizers are recognised by ``sync`` in their instance path and the zone
 copies by ``rst_n`` at the end of their register name, and no chain holds or
 ends on one.
 
-8 Generated description
-=======================
+8 Generated descriptions
+========================
 
-The description of a layout is written from its database after stitching, and
-again from any later database, since it traces the chains through the buffers
-that repair adds. Table 7 lists its files, where NAME is the design.
+8.1 Final netlists
+------------------
 
-.. table:: Table 7. Description files
+The chains of the final netlists are listed in ``doc/scan_chains.txt``, which
+is the scan description for test. ``scripts/scan_description.py`` writes it
+from the final top and tile netlists. It traces each chain from its
+``scan_in`` pin through the top registers, the junction latch and the tile
+chain to the channel flop, with the tracing of the chain check, and it fails
+when a chain cannot be traced, when the count is not 40 or when a netlist
+statement cannot be parsed. The file is committed with its generator and
+must not be edited. Table 7 lists the make targets that handle it.
+
+.. table:: Table 7. Targets of the final description
+
+   ==========================  ==================================================================
+   target                      action
+   ==========================  ==================================================================
+   ``scan-description``        writes a fresh description into ``build/scan_description/``
+   ``check-scan-description``  fails when the committed description differs from a fresh one
+   ``scan-description-bad``    passes only when the description fails on a top netlist with
+                               ``scan_in[7]`` cut, on one with an unreadable pin connection and
+                               on the real netlists when 41 chains are expected
+   ==========================  ==================================================================
+
+The header names both netlists with their sha256. A description belongs only
+to the netlists whose sums it gives, and those sums must match the delivered
+netlists before it is used. A summary table follows, with one row
+per chain in the order A0 to A19 and B0 to B19, and then the cell order of
+each chain. Table 8 explains the columns of the summary.
+
+.. table:: Table 8. Columns of the summary
+
+   ==================  ===================================================================
+   column              meaning
+   ==================  ===================================================================
+   chain               group letter and channel, as in section 4
+   group               phase group, A or B
+   scan_in, scan_out   the channel's pins, which the chain shares with the other group
+   test_clk edges      rising edges, counted from 1 after the release of ``test_rst_n``,
+                       at which the chain takes its ``scan_in`` bit and after which its
+                       ``scan_out`` bit is on the pin (odd for A, even for B)
+   length              scan flops from ``scan_in`` to ``scan_out``, tile chain included
+   top                 scan flops of the top segment
+   tile chain          tile instance and its chain number
+   inverts             yes when ``scan_out`` shows each bit inverted, that is when the
+                       length is odd
+   lockup latches      the junction latch of the top and the end latch of the tile chain
+   ==================  ===================================================================
+
+The cell order has one line per cell, from ``scan_in`` to ``scan_out``. Its
+columns are the position, the kind, the kit cell and the instance. Scan flops
+have kind ``flop`` and are numbered from 1 at ``scan_in``, which is the
+position p of section 3. Lockup latches have kind ``latch`` and the channel
+flop, which ends every chain, has kind ``channel``. Neither is numbered. A
+cell inside a tile is named by the tile instance and its own instance,
+joined by a slash (``g_tile[0].u_tile/key_data[7]$_DFF_P_``). Section 3
+gives when a bit at a position reaches ``scan_out``.
+
+The committed description lists 40 chains of 735 to 738 registers. Its orders were compared with the chain check's trace of the final
+DEFs of both levels and agree for every chain. A scan shift simulation of
+the final netlists, run with the chain orders taken from the description,
+passed all 40 chains with every register at its listed position (1,606
+``test_clk`` edges, seed 1).
+
+8.2 Layout databases
+--------------------
+
+The layout flow also writes a description of each level from its database
+after stitching, and again from any later database, since it traces the
+chains through the buffers that repair adds. These files feed the top's
+stitch, the chain check and the scan shift simulation. Table 9 lists them,
+where NAME is the design.
+
+.. table:: Table 9. Description files of the layout flow
 
    ========================  ==================================================================
    file                      contents
@@ -250,14 +322,14 @@ scan flop of the same drive and threshold voltage, connects SE to ``scan_en``
 and ties SI low. A register with only a Q output gets an inverter behind QN.
 ``scan_stitch.tcl`` runs after global placement. It orders the registers by
 place, connects SI, and adds the lockup latches and, at the top, the channels.
-``scan_report.tcl`` writes the description of section 8 from the placed
+``scan_report.tcl`` writes the description of section 8.2 from the placed
 database of each level. The tile's description is written before the top is
 placed, and the top's stitch sizes its segments from it, so the top's
 placement is redone whenever it changes. ``scripts/check_chains.py`` checks a
 stitched DEF against the rules of this document and fails on any miss.
-Table 8 lists the settings they read from the environment.
+Table 10 lists the settings they read from the environment.
 
-.. table:: Table 8. Scan settings
+.. table:: Table 10. Scan settings
 
    ========================  ===============  =============================================================
    variable                  default          meaning

@@ -74,9 +74,12 @@ scan-sim-top` (scan shift through every chain), `make bist-sim` (memory BIST
 of each SRAM), `make xcheck-sim` (no unknown control output after reset) and
 `make flat-timing FLAT_TIMING_TOP=extracted` (top and tile netlists timed as
 one design, with the top's wires extracted from its final DEF while its route
-is unclosed). Each of
+is unclosed). `make scan-description` writes the scan description for test
+from the final netlists, which is committed as `doc/scan_chains.txt`, and
+`make check-scan-description` fails when the committed copy differs. Each of
 these has a target that must fail on a damaged input: `scan-sim-bad`,
-`bist-sim-fault`, `xcheck-sim-bad`, `flat-timing-bad` and `checks-bad`. Each stage saves its
+`bist-sim-fault`, `xcheck-sim-bad`, `flat-timing-bad`, `scan-description-bad`
+and `checks-bad`. Each stage saves its
 database under `build/` and is redone when the content of its inputs changes.
 `signoff run signoff/keygen_tile.toml` and `signoff run signoff/keygen_top.toml`
 run the whole sign-off of each level; only SIGNOFF PASS is signed off.
