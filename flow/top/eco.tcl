@@ -12,7 +12,9 @@
 # (ps), ECO_HOLD_HOOK (optional script that repairs hold in place of the
 # plain repair_timing), ECO_REPAIR (0 leaves the repair out),
 # ECO_SLEW_SETUP_GUARD (ps), ECO_ROUTE_ITERATIONS,
-# ECO_MIN_LAYER, ECO_MAX_LAYER.
+# ECO_MIN_LAYER, ECO_MAX_LAYER, ECO_SWAP_SETUP and ECO_SWAP_HOLD (ps, the
+# slack that the threshold-voltage swaps aim at), ECO_SWAP_SETUP_GUARD and
+# ECO_SWAP_HOLD_GUARD (ps, the slack a swap must find on the other side).
 
 set t_start [clock seconds]
 proc step_time {} {
@@ -405,6 +407,53 @@ puts "eco: delay cells at $padded stubborn ends: [scene_line] ([step_time])"
 }
 
 # -----------------------------------------------------------------------------
+# Delay cells over their load limit
+# -----------------------------------------------------------------------------
+# An HB delay cell takes at most 23 fF at SS in every flavor. Where the last
+# pad of a chain drives more, a twin of it takes the eastern half of the
+# loads from the same input. A stronger buffer in its place was tried, and
+# it cost the scan channel registers 64 ps of hold at FF.
+set twins 0
+set twin_nets {}
+with_output_to_variable text {
+  report_check_types -max_capacitance -violators
+}
+foreach line [split $text "\n"] {
+  if {![regexp {^\s*(\S+)/(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^HB\d+xp67_ASAP7_75t_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+  set twin [odb::dbInst_create $block [$inst getMaster] "${name}_twin"]
+  set twin_net [odb::dbNet_create $block "${name}_twin_net"]
+  [$twin findITerm A] connect $input
+  [$twin findITerm Y] connect $twin_net
+  foreach load $moved {
+    set iterm [lindex $load 1]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lassign [$inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  lappend twin_nets [$input getName] [$output getName]
+  incr twins
+}
+puts "eco: $twins delay cells over their load limit given a twin ([step_time])"
+
+# -----------------------------------------------------------------------------
 # 4. Legalize the repairs, fill, route
 # -----------------------------------------------------------------------------
 lassign [legalize_changes $repaired] count nets
@@ -412,7 +461,7 @@ if {[llength $fillers] > 0} {
   filler_placement $fillers
 }
 global_connect
-set wires [take_off_wires $nets]
+set wires [take_off_wires [concat $nets $twin_nets]]
 puts "eco: legalized $count new and resized cells, fillers back; wires of $wires nets taken off ([step_time])"
 if {$count > 0 || $wires > 0} {
   route_changes "repairs routed"
@@ -455,6 +504,88 @@ for {set round 1} {$round <= 3 && [router_violations] > 0} {incr round} {
     break
   }
 }
+
+# -----------------------------------------------------------------------------
+# 6. Threshold-voltage swaps
+# -----------------------------------------------------------------------------
+# Cells of another threshold voltage have the same footprint and pins, so
+# these swaps need no new wires. Cells on setup paths under ECO_SWAP_SETUP
+# at SS become SLVT where hold at FF has ECO_SWAP_SETUP_GUARD to spare, and
+# cells on hold paths under ECO_SWAP_HOLD at FF become RVT where setup has
+# ECO_SWAP_HOLD_GUARD. Both targets lie above zero because sign-off read the
+# R11 top up to 9 ps worse than this session's timing (setup in func at SS,
+# hold in shift at FF).
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  return ""
+}
+
+proc path_cells {path} {
+  set cells {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set inst [$::block findInst [get_full_name [get_property $pin instance]]]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || [regexp {^clk} [$inst getName]]} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+      continue
+    }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc swap_paths {delay corner target flavor guard_kind guard} {
+  set swapped 0
+  foreach scene $::scenes {
+    if {![string match "*_$corner" $scene]} {
+      continue
+    }
+    foreach path [find_timing_paths -path_delay $delay -scene $scene -slack_max $target \
+                    -group_path_count 500 -endpoint_path_count 1] {
+      foreach inst [path_cells $path] {
+        set name [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_L$} $name "_ASAP7_75t_$flavor" other_name]} {
+          continue
+        }
+        set other [[ord::get_db] findMaster $other_name]
+        set pin [output_pin $inst]
+        if {$other eq "NULL" || $pin eq ""} {
+          continue
+        }
+        set slack [get_property $pin $guard_kind]
+        if {![string is double -strict $slack] || $slack < $guard} {
+          continue
+        }
+        $inst swapMaster $other
+        incr swapped
+      }
+    }
+  }
+  return $swapped
+}
+
+set to_slvt 0
+set to_rvt 0
+for {set round 1} {$round <= 4} {incr round} {
+  set faster [swap_paths max slow $::env(ECO_SWAP_SETUP) SL slack_min $::env(ECO_SWAP_SETUP_GUARD)]
+  set slower [swap_paths min fast $::env(ECO_SWAP_HOLD) R slack_max $::env(ECO_SWAP_HOLD_GUARD)]
+  incr to_slvt $faster
+  incr to_rvt $slower
+  if {$faster + $slower == 0} {
+    break
+  }
+}
+puts "eco: $to_slvt cells to SLVT, $to_rvt to RVT: [scene_line] ([step_time])"
 
 write_db $::env(ECO_DB_OUT)
 write_def $::env(ECO_DEF_OUT)

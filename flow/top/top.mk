@@ -191,6 +191,14 @@ TOP_ECO_SLEW_GUARD  := 150
 # 42, which three rounds of re-routing their nets brought only to 30. The
 # removal of hold cells and the scan_out port buffers routed clean.
 TOP_ECO_REPAIR      := 0
+
+# Threshold-voltage swaps aim at these slacks, in ps: 15 ps above zero,
+# since sign-off read the R11 top up to 9 ps below the ECO's own timing.
+# A swap to SLVT must leave 20 ps of hold, one to RVT 60 ps of setup.
+TOP_ECO_SWAP_SETUP       := 15
+TOP_ECO_SWAP_HOLD        := 15
+TOP_ECO_SWAP_SETUP_GUARD := 20
+TOP_ECO_SWAP_HOLD_GUARD  := 60
 TOP_ECO_INPUTS := flow/top/top.mk $(TOP_CONFIG) $(TOP_SDCS) flow/top/wire_rc.tcl flow/top/report_timing.tcl \
                   flow/top/eco_tables.tcl flow/top/eco_select.py flow/top/eco.tcl \
                   tools/hooks/top_eco_hold.tcl
