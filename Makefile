@@ -24,6 +24,7 @@ help:
 	@echo "make checks-bad   each check on a damaged copy of a layout, which must fail"
 	@echo "make clean-tile"
 	@echo "make synth-top floorplan-top place-top cts-top route-top eco-top final-top early-top"
+	@echo "make views check-views-package views-bad   hand-off views of both levels in build/views, their check, and the check on a damaged copy"
 
 # =============================================================================
 # Content stamps
@@ -182,6 +183,7 @@ include flow/common/checks_bad.mk
 # =============================================================================
 include tools/tools.mk
 -include tools/top.mk
+include tools/views.mk
 include tools/scan_sim.mk
 include tools/netlist_sim.mk
 include tools/flat_timing.mk

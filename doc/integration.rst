@@ -68,8 +68,14 @@ instance counts, and no power has been measured yet.
 5 Hand-off views
 ================
 
-Table 2 lists the views that will be handed over once the block is built and
-signed off. None of them exists yet.
+Table 2 lists the views that will be handed over once the block is signed
+off. ``make views`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of the
+block and of its tile under ``build/views/`` from the final databases, and
+``make check-views-package`` holds them to the netlist's ports and to their
+corners. The Liberty models are written for the SS, TT and FF corners, one
+file a mode, and arcs through the SRAMs are estimates, since the SRAM has a
+typical view only. The IR results and the scan description are not part of
+that package yet, and no view is signed off while the block's sign-off fails.
 
 .. table:: Table 2. Hand-off views
 
@@ -78,7 +84,7 @@ signed off. None of them exists yet.
    ===========================  ====================================================
    GDS                          layout of the block with the tiles merged
    LEF                          abstract with pins, blockages and power straps
-   Liberty                      timing models for the slow and fast corners
+   Liberty                      timing models for the SS, TT and FF corners
    netlist                      final netlist with scan
    SPEF                         extracted parasitics
    SDC                          constraints for func, shift and mbist

@@ -74,9 +74,12 @@ scan-sim-top` (scan shift through every chain), `make bist-sim` (memory BIST
 of each SRAM), `make xcheck-sim` (no unknown control output after reset) and
 `make flat-timing FLAT_TIMING_TOP=extracted` (top and tile netlists timed as
 one design, with the top's wires extracted from its final DEF while its route
-is unclosed). Each of
+is unclosed). `make views` writes the hand-off views of both levels under
+`build/views/` from their final databases alone (GDS, abstract LEF, netlist,
+SPEF, each mode's SDC and Liberty models at SS, TT and FF; see
+`tools/views.mk`), and `make check-views-package` checks them. Each of
 these has a target that must fail on a damaged input: `scan-sim-bad`,
-`bist-sim-fault`, `xcheck-sim-bad`, `flat-timing-bad` and `checks-bad`. Each stage saves its
+`bist-sim-fault`, `xcheck-sim-bad`, `flat-timing-bad`, `checks-bad` and `views-bad`. Each stage saves its
 database under `build/` and is redone when the content of its inputs changes.
 `signoff run signoff/keygen_tile.toml` and `signoff run signoff/keygen_top.toml`
 run the whole sign-off of each level; only SIGNOFF PASS is signed off.
