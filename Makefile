@@ -26,6 +26,7 @@ help:
 	@echo "make signoff-summary-bad   the sign-off summary on made-up failing inputs, which must fail"
 	@echo "make clean-tile"
 	@echo "make synth-top floorplan-top place-top cts-top route-top eco-top final-top early-top"
+	@echo "make views check-views-package views-bad   hand-off views of both levels in build/views, their check, and the check on a damaged copy"
 
 # =============================================================================
 # Content stamps
@@ -252,6 +253,7 @@ include flow/common/signoff.mk
 # =============================================================================
 include tools/tools.mk
 -include tools/top.mk
+include tools/views.mk
 include tools/scan_sim.mk
 include tools/netlist_sim.mk
 include tools/flat_timing.mk

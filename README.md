@@ -76,10 +76,13 @@ of each SRAM), `make xcheck-sim` (no unknown control output after reset) and
 one design, with the top's wires extracted from its final DEF while its route
 is unclosed). `make scan-description` writes the scan description for test
 from the final netlists, which is committed as `doc/scan_chains.txt`, and
-`make check-scan-description` fails when the committed copy differs. Each of
-these has a target that must fail on a damaged input: `scan-sim-bad`,
-`bist-sim-fault`, `xcheck-sim-bad`, `flat-timing-bad`, `scan-description-bad`
-and `checks-bad`. Each stage saves its
+`make check-scan-description` fails when the committed copy differs. `make
+views` writes the hand-off views of both levels under `build/views/` from
+their final databases alone (GDS, abstract LEF, netlist, SPEF, each mode's
+SDC and Liberty models at SS, TT and FF), and `make check-views-package`
+checks them. Each of these has a target that must fail on a damaged input:
+`scan-sim-bad`, `bist-sim-fault`, `xcheck-sim-bad`, `flat-timing-bad`,
+`scan-description-bad`, `views-bad` and `checks-bad`. Each stage saves its
 database under `build/` and is redone when the content of its inputs changes.
 `signoff run signoff/keygen_tile.toml` and `signoff run signoff/keygen_top.toml`
 run the whole sign-off of each level; only SIGNOFF PASS is signed off.
