@@ -4,7 +4,7 @@
 # Run by make views (tools/views.mk) from the project root, for keygen_tile
 # and keygen_top. One session writes one Liberty model, so that each corner
 # keeps its own clock-to-output: with several corners loaded, the fast view
-# would get the slow corner's (signoff help closing, asap7).
+# would get the slow corner's.
 #
 #   VIEW_DB        final database (6_final.odb)
 #   VIEW_TOP       design name, which is the model's cell name
