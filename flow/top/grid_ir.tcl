@@ -1,7 +1,7 @@
 # =============================================================================
 # grid_ir.tcl : grid-only static drop at 1.25 times the estimated power
 # =============================================================================
-# Run by make grid-ir-top on the floorplan database (IR_ODB), with the feed
+# Run by make grid-ir-top and grid-ir-shift-top on the floorplan database (IR_ODB), with the feed
 # points that bumps.tcl wrote (IR_LOC). The netlist's cells are taken out
 # and the rows filled, so that the drop is the grid's alone, with the current
 # spread as the floorplan places it.
@@ -19,9 +19,18 @@ set dbu   [$block getDbUnitsPerMicron]
 # -----------------------------------------------------------------------------
 # Estimated power, 1.25 times the workload's
 # -----------------------------------------------------------------------------
+# The functional figures lie some three times above the sign-off's power of
+# the tile (4.58 mW) and at the requirements' 5 mW an SRAM. The tile's shift
+# figure keeps that allowance over its own shift power (0.61 mW), and the
+# SRAMs and the top's logic keep their functional figures.
 set scale     1.25
 set supply    0.63
-set tile_mw   15.0
+set workload  $::env(IR_WORKLOAD)
+switch $workload {
+  func    { set tile_mw 15.0 }
+  shift   { set tile_mw 2.0 }
+  default { error "grid_ir: unknown workload $workload" }
+}
 set sram_mw   5.0
 set logic_mw  40.0
 set limit_pct 2.5
@@ -48,6 +57,7 @@ foreach region [$block getRegions] {
 
 foreach inst [$block getInsts] {
   if {![$inst isBlock] && [[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+    $inst setDoNotTouch 0
     odb::dbInst_destroy $inst
   }
 }
@@ -106,7 +116,7 @@ foreach inst [$block getInsts] {
   set_pdnsim_inst_power -inst [$inst getName] -power $power
   set macro_w [expr {$macro_w + $power}]
 }
-puts [format "grid_ir: %.1f mW in all, %.1f mW in the macros, %.1f mW in %d filler cells" \
+puts [format "grid_ir: $workload workload, %.1f mW in all, %.1f mW in the macros, %.1f mW in %d filler cells" \
   [expr {($macro_w + $logic_w) * 1e3}] [expr {$macro_w * 1e3}] [expr {$logic_w * 1e3}] [llength $fillers]]
 dict for {zone members} $zone_count {
   puts [format "grid_ir: zone %-13s %5d registers, %.1f mW" $zone $members \
@@ -121,10 +131,10 @@ set_pdnsim_net_voltage -net VSS -voltage 0.0
 
 set failed 0
 foreach net_name {VDD VSS} {
-  analyze_power_grid -net $net_name -vsrc [file join $::env(IR_LOC) $net_name.loc] \
-    -voltage_file [file join $::env(IR_LOC) $net_name.voltage.csv]
+  set voltages [file join $::env(IR_LOC) $workload.$net_name.voltage.csv]
+  analyze_power_grid -net $net_name -vsrc [file join $::env(IR_LOC) $net_name.loc] -voltage_file $voltages
   set worst 0.0
-  set channel [open [file join $::env(IR_LOC) $net_name.voltage.csv] r]
+  set channel [open $voltages r]
   gets $channel
   while {[gets $channel line] >= 0} {
     set fields [split $line ","]

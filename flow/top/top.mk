@@ -98,18 +98,13 @@ bumps-top: flow/top/bumps.toml
 
 flow/top/bumps.toml: $(TOP_BUILD)/stamps/floorplan flow/top/bumps.tcl
 
-# Drop of the grid alone at 1.25 times the estimated power
-.PHONY: grid-ir-top
-grid-ir-top: $(TOP_BUILD)/ir/grid_ir.log
+# Drop of the grid alone at 1.25 times the estimated power of each workload
+.PHONY: grid-ir-top grid-ir-shift-top
+grid-ir-top: $(TOP_BUILD)/ir/grid_ir.func.log
+grid-ir-shift-top: $(TOP_BUILD)/ir/grid_ir.shift.log
 
-$(TOP_BUILD)/ir/grid_ir.log: flow/top/bumps.toml flow/top/grid_ir.tcl flow/top/wire_rc.tcl
-
-# The grid-only run knows the functional estimate alone, so the shift
-# workload's drop at 1.25 times has no check yet. The target fails to keep
-# that drop from being taken as checked.
-.PHONY: grid-ir-shift-top
-grid-ir-shift-top:
-	@echo "grid-ir-shift-top: FAIL, flow/top/grid_ir.tcl has no shift power estimate"; exit 1
+$(TOP_BUILD)/ir/grid_ir.func.log $(TOP_BUILD)/ir/grid_ir.shift.log: \
+  $(TOP_BUILD)/stamps/floorplan flow/top/bumps.toml flow/top/grid_ir.tcl flow/top/wire_rc.tcl
 
 # =============================================================================
 # Placement

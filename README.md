@@ -149,11 +149,9 @@ inputs.
 - The top's functional drop is 2.11% on VDD against 2.0%, at a clock buffer
   in the gap at the north end of `config_access` (2.91% in R08, before
   `config_access` moved to the middle of the gap). The shift drop is within.
-- The grid-only drop run at 1.25 times the estimate gives 2.98% on VSS
-  against the top's 2.5% on the wider die with 17 VSS bumps (2.47% before).
-- The grid-only drop run has the functional estimate alone, so the shift
-  workload's drop at 1.25 times has no own check, and `make
-  grid-ir-shift-top` fails until it has one.
+- The grid-only drop run at 1.25 times the estimate gives 4.34% on VDD
+  and 3.15% on VSS in func, and 4.13% and 2.96% in shift, against the top's
+  2.5% (`make grid-ir-top grid-ir-shift-top`, R13 floorplan).
 - The flow's extraction refuses the unclosed top route and writes no
   parasitics file, so flat timing reads parasitics that OpenROAD extracts
   from the final DEF, with the shorts as drawn. Its
