@@ -103,8 +103,8 @@ flow/top/bumps.toml:
 	$(LAYPNR) -exit flow/top/bumps.tcl > $(TOP_BUILD)/ir/bumps.log 2>&1
 	@grep "bumps:" $(TOP_BUILD)/ir/bumps.log
 
-$(TOP_BUILD)/ir/grid_ir.log:
-	IR_ODB=$(TOP_RESULTS)/2_floorplan.odb IR_LOC=$(TOP_BUILD)/ir \
+$(TOP_BUILD)/ir/grid_ir.%.log:
+	IR_ODB=$(TOP_RESULTS)/2_floorplan.odb IR_LOC=$(TOP_BUILD)/ir IR_WORKLOAD=$* \
 	$(LAYPNR) -threads $(THREADS) -exit flow/top/grid_ir.tcl > $@.tmp 2>&1 || (grep "grid_ir:" $@.tmp; exit 1)
 	mv $@.tmp $@
 	@grep "grid_ir:" $@
