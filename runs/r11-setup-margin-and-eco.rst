@@ -79,3 +79,46 @@ stayed at +5.0 ps at FF.
 
 The stage runs in about 25 s of wall time at 8 threads without its repair,
 plus six table sessions of 2 threads each.
+
+4 Sign-off
+==========
+
+The whole sign-off of the R11 top ran once with the pending list of R09,
+and a rebuild of the same commit on a fresh machine gave the same timing
+and electrical lines (``--only timing``). Routing, DRC and LVS are clean on
+the closed route. These lines remained:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.005623 ns (at least 0), u_config_access.copy_column$_DFFE_PP_/QN
+        to u_config_access.data[78]$_DFFE_PP_/D; 4 of 24103 endpoints miss, by 0.01112 ns in all
+   fail hold/shift/FF: -0.00416 ns (at least 0), scan_in[14] to
+        u_key_egress.g_tile[3].g_slice[3].slice_data[2]$_DFF_P_/SI; 2 of 23545 endpoints miss
+   fail slew/func/SS: 117 pins over; worst u_field_ingress.g_bank[2].g_slice[4].slice_data[22]$_DFF_P_/D
+        0.7131 ns (at most 0.32)
+   fail capacitance/func/SS: 1 pins over; worst shift_pad25590/Y 26.99 fF (at most 23.04)
+
+The drop in func is 2.45% on VDD against the top's 2.0% (VSS 1.81%), at a
+clock buffer of ``config_access`` in the gap at (173.2, 101.3) um, and the
+``test_clk`` phase divider is clocked 434 ps from the mean ``test_clk``
+arrival against 125 ps. Table 3 compares the sign-off with R09.
+
+.. table:: Table 3. Top sign-off, R09 against R11
+
+   =========================  ======================  ======================
+   figure                     R09                     R11
+   =========================  ======================  ======================
+   setup, SS func and mbist   -58.7 ps                -5.6 ps, 4 endpoints
+   hold, FF shift             -0.8 ps                 -4.2 ps, 2 endpoints
+   routing violations         15,861                  0
+   LVS                        729 shorts              clean
+   DRC                        2,752 markers           clean
+   slew pins over, SS         55                      117
+   IR, func, VDD              2.11%                   2.45%
+   =========================  ======================  ======================
+
+The slew misses are the field bits of banks 2 and 3, whose nets run up to
+357 um from a buffer that placement put in the middle row channel at
+x = 100 to 127 um, west of the gap where the branches to the two banks part.
+The ECO's slew repair of such nets broke the closed route (section 3), so
+they stay listed. R13 takes up the setup, hold and load misses.

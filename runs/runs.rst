@@ -44,4 +44,12 @@ the level, macros left out.
                (flow)
    R09  top    sign-off OPEN        -58.7   -503.2    -0.8   14.2%     729     6,127       ``r09-top-field-banks-and-drivers``
                                                                        shorts
+   R10  top    global route,        n/a     n/a       n/a    18.8%,    n/a     n/a       ``r10-word-registers-and-trunks``
+               three probes                                  11%, 7%
+   R10  top    route (flow)         -124.2  -3,172.8  +5.2   7%        34      6,858     ``r10-word-registers-and-trunks``
+   R11  top    route (flow)         0.0     0         +5.1   7%        0       6,711     ``r11-setup-margin-and-eco``
+   R11  top    sign-off FAIL        -5.6    -11.1     -4.2   7%        0       6,711     ``r11-setup-margin-and-eco``
+   R12  top    route (flow)         -30.7   -222.5    -2.1   8%        494     n/a       ``r12-synchronizers-on-the-trees``
+   R13  top    ECO and sign-off     +3.0    0         +3.5   7%        0       6,711     ``r13-threshold-swaps``
+   R13  tile   sign-off PASS        +21.7   0         +9.3   0         0       3,486     ``r13-threshold-swaps``
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================
