@@ -5,8 +5,9 @@
 include = "signoff/keygen_tile.limits.toml"
 design  = "designs/keygen_tile.json"
 
-# The power run and its mode; the shift mode's drop is run with
-# -D power_run=test=shift -D power_mode=shift
+# The power run and its mode. The shift mode's drop is run with
+# -D "power_run=test=shift +period_ns=5" -D power_mode=shift, because the
+# tile's clock in shift is a 200 MHz phase of test_clk.
 [vars]
 power_run  = "test=workload"
 power_mode = "func"
