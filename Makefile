@@ -26,6 +26,7 @@ help:
 	@echo "make signoff-summary-bad   the sign-off summary on made-up failing inputs, which must fail"
 	@echo "make clean-tile"
 	@echo "make synth-top floorplan-top place-top cts-top route-top eco-top final-top early-top"
+	@echo "make drop-maps drop-map-bad   maps of the sign-off's drop runs in runs/images, and the map on a damaged file"
 	@echo "make views check-views-package views-bad   hand-off views of both levels in build/views, their check, and the check on a damaged copy"
 
 # =============================================================================
@@ -235,6 +236,72 @@ scan-description-bad:
 	  [ ! -e $(SCAN_DESCRIPTION_BAD)/$$case.txt ] || { echo "scan-description-bad: $$case wrote a description"; exit 1; }; \
 	done
 	@echo "scan-description-bad: the description failed on every damaged input"
+
+# =============================================================================
+# Drop maps
+# =============================================================================
+# Maps of the sign-off's static drop runs, drawn from its voltage files into
+# runs/images. DROP_MAP_SIGNOFF names the folder that holds the runs.
+DROP_MAP_SIGNOFF ?= build/signoff
+DROP_MAP_IMAGES  := runs/images
+DROP_MAP_LOGS    := build/drop_maps
+DROP_MAP_NETS    ?= VDD VSS
+
+# The sign-off's drop runs take the TT supply, so percentages are of 0.70 V.
+DROP_MAP_SUPPLY := 0.70
+
+TILE_DIE := 106.812 47.79
+TOP_DIE  := 338.958 245.43
+
+# $(call drop_map_rule,LEVEL,WORKLOAD,RUN,DIE,NET)
+define drop_map_rule
+$(DROP_MAP_IMAGES)/ir_$(1)_$(2)_$(5).png: $(DROP_MAP_SIGNOFF)/$(3)/ir/$(5).voltage.csv scripts/drop_map.py
+	@mkdir -p $(DROP_MAP_LOGS)
+	set -o pipefail; python3 scripts/drop_map.py $$< --out $$@ --net $(5) --supply $(DROP_MAP_SUPPLY) \
+	  --die $(4) --title "keygen_$(1) $(2) $(5), run $(3)" | tee $(DROP_MAP_LOGS)/ir_$(1)_$(2)_$(5).txt
+endef
+
+drop_maps = $(foreach net,$(DROP_MAP_NETS),$(DROP_MAP_IMAGES)/ir_$(1)_$(2)_$(net).png)
+
+$(foreach net,$(DROP_MAP_NETS), \
+  $(eval $(call drop_map_rule,tile,func,tile.full,$(TILE_DIE),$(net))) \
+  $(eval $(call drop_map_rule,tile,shift,tile.ir_shift,$(TILE_DIE),$(net))) \
+  $(eval $(call drop_map_rule,top,func,top.full,$(TOP_DIE),$(net))) \
+  $(eval $(call drop_map_rule,top,shift,top.ir_shift,$(TOP_DIE),$(net))))
+
+.PHONY: drop-maps drop-maps-tile drop-maps-top drop-map-bad
+drop-maps: drop-maps-tile drop-maps-top
+drop-maps-tile: $(call drop_maps,tile,func) $(call drop_maps,tile,shift)
+drop-maps-top: $(call drop_maps,top,func) $(call drop_maps,top,shift)
+
+# The map must fail on a damaged copy of the tile's functional VDD file: a
+# garbled voltage, a line cut short, an empty file and a missing one.
+DROP_MAP_GOOD := $(DROP_MAP_SIGNOFF)/tile.full/ir/VDD.voltage.csv
+DROP_MAP_BAD  := $(DROP_MAP_LOGS)/bad
+
+# $(call drop_map_bad,CASE,PATTERN)
+drop_map_bad = python3 scripts/drop_map.py $(DROP_MAP_BAD)/$(1).csv --out $(DROP_MAP_BAD)/$(1).png \
+  --net VDD > $(DROP_MAP_BAD)/$(1).log 2>&1; \
+  $(call checks_bad_expect,drop-map $(1),$(DROP_MAP_BAD)/$(1).log,$(2))
+
+drop-map-bad:
+	@rm -rf $(DROP_MAP_BAD) && mkdir -p $(DROP_MAP_BAD)
+	@$(call checks_bad_inputs,drop-map,$(DROP_MAP_GOOD))
+	@sed '100s/,\([0-9.]*\)$$/,\1x/' $(DROP_MAP_GOOD) > $(DROP_MAP_BAD)/garbled.csv
+	@sed '200s/,[^,]*$$//' $(DROP_MAP_GOOD) > $(DROP_MAP_BAD)/cut.csv
+	@: > $(DROP_MAP_BAD)/empty.csv
+	@for case in garbled cut; do \
+	  if cmp -s $(DROP_MAP_GOOD) $(DROP_MAP_BAD)/$$case.csv; then \
+	    echo "drop-map-bad: $$case: the file was not damaged"; exit 1; fi; \
+	done
+	$(call drop_map_bad,garbled,garbled.csv:100: cannot parse a number)
+	$(call drop_map_bad,cut,cut.csv:200: cannot parse)
+	$(call drop_map_bad,empty,empty.csv: empty file)
+	$(call drop_map_bad,missing,missing.csv: no such file)
+	@for case in garbled cut empty missing; do \
+	  [ ! -e $(DROP_MAP_BAD)/$$case.png ] || { echo "drop-map-bad: $$case drew a map"; exit 1; }; \
+	done
+	@echo "drop-map-bad: the map failed on every damaged input"
 
 # =============================================================================
 # Checks on damaged layouts
