@@ -31,9 +31,7 @@ The rising edges of ``clk`` and ``axi_clk`` must lie within 20 ps of each
 other at the block pins, in either direction. The block's timing includes
 this skew as extra uncertainty between the two clocks, so a larger skew at
 the pins is outside what the block was closed for. The port delays that the
-chip must meet are those of the specification, section 14. The field, key
-and AXI delays count from the mean clock arrival in the block, which is given
-in the block's timing views, and the scan delays from ``test_clk`` at its pin.
+chip must meet are given in section 4.1.
 
 3 Resets and mode changes
 =========================
@@ -41,43 +39,143 @@ in the block's timing views, and the scan delays from ``test_clk`` at its pin.
 ``rst_n``, ``axi_rst_n`` and ``test_rst_n`` can be asserted at any time and
 in any order. The block synchronizes assertion and release on the domain's
 own clock, so the chip needs no reset synchronizer of its own for them. Each
-reset must be held low for at least four cycles of its clock, and its clock
-must run during that time. Each reset can be applied alone while the other
-domains run, with the outcome given in the interface specification, section 9.
+reset must be held low for at least eight cycles of its clock, and its clock
+must run during that time. Counting the first ``clk`` edge that samples the
+release of ``rst_n`` as edge 0, the first header accepted is the one sampled
+at edge 3.
+
+Each reset can be applied alone while the other domains run. Table 2 gives
+the outcome, which the interface specification, section 9.2, defines in
+full.
+
+.. table:: Table 2. Reset of one domain alone
+
+   ==============  ============  ================================================================
+   reset           clock         effect while the other domains run
+   ==============  ============  ================================================================
+   ``rst_n``       ``clk``       Clears the valids, the tile configuration, BUSY, COMMAND and the
+                                 BIST status, and drops a pending command with ABORTED set. The
+                                 AXI readies fall while it lasts. SRAM contents are kept.
+   ``axi_rst_n``   ``axi_clk``   Clears the AXI slave's channels and ABORTED. A pending command
+                                 completes, and headers and keys are not affected.
+   ``test_rst_n``  ``test_clk``  Resets the shift-phase divider only, with no effect at the other
+                                 ports in func and mbist.
+   ==============  ============  ================================================================
 
 ``test_rst_n`` must be released on a falling edge of ``test_clk``, within
-the pin timing of the interface specification, section 9.2, so that the first
-rising edge after it starts phase A. In ``test_mode`` the reset synchronizers
-are bypassed, and the tester controls every reset directly. While the block
-shifts, the chip must hold ``clk`` and ``axi_clk`` still.
+the budget of Table 3, so that the first rising edge after it starts phase A.
+In ``test_mode`` the reset synchronizers are bypassed, and the tester
+controls every reset directly. While the block shifts, the chip must hold
+``clk`` and ``axi_clk`` still.
 
 ``test_mode`` and ``mbist_mode`` may change only while all three resets are
 asserted. ``scan_en`` is static within a mode.
 
-4 Power
+4 Ports
 =======
 
-VDD and VSS bumps alternate on a 50 um grid over the whole outline, and each
-bump feeds the block's M9 straps under its pad. The block's static drop limit
-is 3% per rail at 1.25 times each workload's power, split inside the block
-between the tile and the top as the specification, section 13, gives. Drop in
-the chip's own package and bumps is outside that limit. The first power
-estimate is about 200 mW for the block. It rests on the architecture's
-instance counts, and no power has been measured yet.
+4.1 Port budgets
+----------------
 
-5 Hand-off views
+Table 3 gives the maximum delay that the chip may take outside the block at
+each interface, as the block's constraints set it. Every minimum delay is 0.
+The field, key and AXI budgets count from the mean clock arrival at the
+block's registers, which the Liberty models carry, and the scan and test
+reset budgets from ``test_clk`` at its pin.
+
+.. table:: Table 3. Port budgets
+
+   ==============  ================================  =====  ==========================  =======  ===========
+   interface       ports                             side   reference                   maximum  modes
+   ==============  ================================  =====  ==========================  =======  ===========
+   field bus       ``fld_data``, ``fld_profile``,    west   ``clk``                     300 ps   func, mbist
+                   ``fld_valid``
+   keys            ``key_data``,                     east   ``clk``                     330 ps   func, mbist
+                   ``key_level_valid``
+   AXI4-Lite       ``s_axi_*``                       north  ``axi_clk``                 600 ps   func, mbist
+   scan channels   ``scan_in``, ``scan_out``         south  ``test_clk``                1.0 ns   shift
+   test reset      ``test_rst_n``                    south  ``test_clk``, falling edge  0.5 ns   shift
+   ==============  ================================  =====  ==========================  =======  ===========
+
+The block was closed with each input driven by a ``BUFx2_ASAP7_75t_R`` and a
+10 fF load on each output. Outside its own modes a port is bounded within
+one ``test_clk`` period (2,500 ps) and has no hold check. ``mbist_done`` and
+``mbist_fail`` are static levels, bounded within one ``clk`` period (714 ps)
+from their registers. ``rst_n`` and ``axi_rst_n`` are asynchronous and
+reach their synchronizers within one period of their own clock.
+
+4.2 Pin map
+-----------
+
+Table 4 gives the signal pins of the abstract by side and layer. Every pin is
+0.3 um long and sits on a track of its layer, 0.024 um wide on M4 and M5 and
+0.032 um on M6. The block's LEF gives the coordinates of each pin.
+
+.. table:: Table 4. Signal pins by side and layer
+
+   =====  =====  ======  =======  =====  ===  =====  ========================================================
+   side   pins   inputs  outputs  M4     M5   M6     placement
+   =====  =====  ======  =======  =====  ===  =====  ========================================================
+   west   521    521     0        261    0    260    even over the edge at 0.467 um, M4 and M6 in turn,
+                                                     ``clk`` and ``rst_n`` in the middle
+   east   2,112  0       2,112    1,056  0    1,056  even over the edge at 0.115 um, M4 and M6 in turn, each
+                                                     row of tiles in its own quarter
+   north  116    75      41       0      116  0      1 um apart and centred, inputs, then ``axi_clk`` and
+                                                     ``axi_rst_n``, then outputs
+   south  54     25      29       0      54   0      1 um apart and centred
+   total  2,803  622     2,181    1,317  170  1,316
+   =====  =====  ======  =======  =====  ===  =====  ========================================================
+
+``VDD`` and ``VSS`` are pins on M8 and M9. Each has one port under each of
+its bumps and one that holds the rest of its mesh.
+
+5 Power
+=======
+
+5.1 Bump map
+------------
+
+VDD and VSS bumps alternate on a 50 um grid of 7 columns and 5 rows centred
+on the outline, which gives 18 VDD and 17 VSS bumps with 16 um pads. Table 5
+gives the net of each bump by its centre. The M8 and M9 mesh has eight VDD
+and VSS pairs of 2 um straps in each 50 um, so two straps of the bump's own
+net lie under every pad on both layers, and each pad feeds the M9 straps of
+its net.
+
+.. table:: Table 5. Bump map, centres in um
+
+   ========  ======  ======  =======  =======  =======  =======  =======
+   y \\ x    19.479  69.479  119.479  169.479  219.479  269.479  319.479
+   ========  ======  ======  =======  =======  =======  =======  =======
+   222.715   VDD     VSS     VDD      VSS      VDD      VSS      VDD
+   172.715   VSS     VDD     VSS      VDD      VSS      VDD      VSS
+   122.715   VDD     VSS     VDD      VSS      VDD      VSS      VDD
+   72.715    VSS     VDD     VSS      VDD      VSS      VDD      VSS
+   22.715    VDD     VSS     VDD      VSS      VDD      VSS      VDD
+   ========  ======  ======  =======  =======  =======  =======  =======
+
+5.2 Power and static drop
+-------------------------
+
+The block's static drop limit is 3% per rail at 1.25 times each workload's
+power, split inside the block between the tile and the top as the
+specification, section 13, gives. Drop in the chip's own package and bumps
+is outside that limit.
+
+6 Hand-off views
 ================
 
-Table 2 lists the views that will be handed over once the block is signed
+Table 6 lists the views that will be handed over once the block is signed
 off. ``make views`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of the
 block and of its tile under ``build/views/`` from the final databases, and
 ``make check-views-package`` holds them to the netlist's ports and to their
 corners. The Liberty models are written for the SS, TT and FF corners, one
-file a mode, and arcs through the SRAMs are estimates, since the SRAM has a
-typical view only. The IR results and the scan description are not part of
-that package yet, and no view is signed off while the block's sign-off fails.
+file a mode. The static drop results and their maps are kept in the static
+drop results record, and the scan description is written from the final
+netlists as the scan description document, section 8.1, gives. No view is
+signed off while the block's sign-off fails.
 
-.. table:: Table 2. Hand-off views
+.. table:: Table 6. Hand-off views
 
    ===========================  ====================================================
    view                         contents
@@ -96,3 +194,34 @@ The scan description gives, for each channel c, chain A_c (a top segment and
 chain c mod 5 of tile c div 5) and chain B_c (a top segment and chain c mod 5
 of tile 4 + c div 5), their lengths, and the alternation of each channel
 between the two groups at 400 MHz.
+
+6.1 What the views leave out
+----------------------------
+
+The LEF blocks M1 to M7 over the whole outline. The top's own signal wires,
+those over the tiles on M7 and below included, lie inside that blockage and
+are not drawn, so the chip must not route on M1 to M7 over the block.
+
+The top's Liberty models were written with the tile's own model of the same
+corner (the tile's func model for func and mbist, its shift model for
+shift). The tile's internal timing is therefore inside the top's models, and
+the chip sees the block as one cell.
+
+The timing-model writer leaves out every path exception given with
+``-through`` or ``-to``. In the block's constraints these are the bounds and
+hold exclusions on ``mbist_done``, ``mbist_fail`` and ``scan_out`` in func
+and mbist, those on the key, AXI and BIST outputs in shift, and the bound
+from ``rst_n`` and ``axi_rst_n`` to their synchronizers. At these ports a
+model can be tighter than the block was closed for.
+
+6.2 Estimates
+-------------
+
+The SRAM has a typical view only, and the constraints give it twice the
+derate of the other cells (0.90 early and 1.10 late). Every figure of a path
+through an SRAM is therefore an estimate: the block's setup and hold on the
+SRAM address, write data and read data paths at SS and FF, and every arc of
+the Liberty models that passes an SRAM, whose typical view the models read
+at every corner. Every port is registered before or after the SRAMs
+(specification, section 3), so the port budgets of Table 3 do not rest on
+that view.
