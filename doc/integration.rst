@@ -80,8 +80,9 @@ asserted. ``scan_en`` is static within a mode.
 Table 3 gives the maximum delay that the chip may take outside the block at
 each interface, as the block's constraints set it. Every minimum delay is 0.
 The field, key and AXI budgets count from the mean clock arrival at the
-block's registers, which the Liberty models carry, and the scan and test
-reset budgets from ``test_clk`` at its pin.
+block's registers, and the scan and test reset budgets from ``test_clk`` at
+its pin. The SDC of the views names, for each clock, the register clock pin
+whose arrival on the final layout is taken as that mean.
 
 .. table:: Table 3. Port budgets
 

@@ -231,7 +231,7 @@ if {$handoff ne ""} {
       lappend lines \
         "# ---- sign-off helper (/opt/signoff/sdc.tcl), resolved on the final layout ----" \
         "# The port budgets count from the mean clock arrival at the block's registers" \
-        "# (doc/integration.rst, section 2). On the final layout that is the arrival at" \
+        "# (integration notes, section 4.1). On the final layout that is the arrival at" \
         "# the register clock pin below, the one nearest the mean at the $corner corner;" \
         "# the latency is counted from the clock port without its driver:"
       lappend lines {*}$notes
