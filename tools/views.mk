@@ -2,7 +2,7 @@
 # views.mk : commands of the hand-off views (make views)
 # =============================================================================
 # The views of keygen_top and keygen_tile that the chip receives
-# (doc/integration.rst, section 5), written under build/views/LEVEL/ from
+# (integration notes, section 6), written under build/views/LEVEL/ from
 # each level's final database alone:
 #
 #   LEVEL.gds              the flow's merged GDS (cells, the tile in the top)
