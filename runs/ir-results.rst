@@ -1,0 +1,162 @@
+======================
+Static IR Drop Results
+======================
+
+The sign-off's ``ir`` check solves the static drop of VDD and VSS with ideal
+supplies, from the instance power that its ``power`` check finds for one
+workload at the TT corner, where the supply is 0.70 V. The functional
+workload is the sustained run with random fields and every tile keying
+(``test=workload``, mode func). The shift workload is the chain simulation
+(``test=shift``, mode shift), run with ``--only power,ir -D
+power_run=test=shift -D power_mode=shift``, and for the tile with
+``+period_ns=5`` as well. The tile's rails are fed at its nine M6 pin shapes
+of each net, the top's at the M9 points under its bumps (144 for VDD and 136
+for VSS). The limits at workload power are 0.4% per rail in the tile and
+2.0% in the top (specification, section 13).
+
+1 Results
+=========
+
+Table 1 gives the figures of each run as the sign-off reports them. The top's
+functional run is run R13. Percentages are of 0.70 V.
+
+.. table:: Table 1. Static drop by level and workload, TT
+
+   =====  ========  =================  ========  =================  =================  =====  =================
+   level  workload  sign-off run       power     VDD drop           VSS drop           limit  ``ir`` check
+   =====  ========  =================  ========  =================  =================  =====  =================
+   tile   func      ``tile.full``      4.582 mW  0.19471%, 1.36 mV  0.20657%, 1.45 mV  0.4%   PASS
+   top    func      ``top.full``, R13  128.5 mW  2.4463%, 17.1 mV   1.8113%, 12.7 mV   2.0%   OPEN, VDD over
+   top    shift     ``top.ir_shift``   111.2 mW  1.7369%, 12.2 mV   1.2661%, 8.86 mV   2.0%   FAIL, section 2.3
+   =====  ========  =================  ========  =================  =================  =====  =================
+
+Every worst node of the top lies at one clock buffer, ``clkbuf_leaf_76__12158_``,
+at x = 173.151 um, which is in the gap between the west tiles and the east
+SRAM column. The top's power counts each tile with the 4.582 mW of the
+tile's functional run, in shift as well, and the SRAM's power comes from its
+Liberty model alone, so the top's power and drop are estimates, as the
+sign-off notes.
+
+2 Report lines and maps
+=======================
+
+The maps are drawn by ``make drop-maps`` from each run's voltage files, with
+``DROP_MAP_SIGNOFF`` set to the folder of the sign-off runs. Each shows the
+worst drop in each bin (0.74 um in the tile, 2.34 um in the top) on a scale
+from 0 to the map's own worst drop, grey where no node lies, and a ring at
+the worst node. In the top each tile and SRAM draws its current at a single
+node, so they stand grey with one dot. The scale differs from map to map.
+
+2.1 Tile, functional workload
+-----------------------------
+
+Sign-off run ``tile.full``, lines of its log:
+
+::
+
+   PASS  power        3 of 3 items passed, 644 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 659 s
+           note: static, with ideal supplies: VDD over its 9 pin shapes on M6; VSS over its 9 pin shapes on M6
+
+and items of its report:
+
+::
+
+   total     pass  4.582 mW on the run test=workload, mode func, corner TT
+   drop/VDD  pass  0.19471 % (at most 0.4), 1.36 mV at input289 (0.783, 30.51)
+   drop/VSS  pass  0.20657 % (at most 0.4), 1.45 mV at clkbuf_leaf_0__02714_ (1.404, 30.24)
+
+The worst VDD node is shared by four nodes and the worst VSS node by five, in
+the same row at the tile's west edge. Fill, tap and edge cells share them,
+and the map names the first logic cell among them, which is the one that the
+sign-off names.
+
+.. figure:: images/ir_tile_func_VDD.png
+
+   Tile, functional workload, VDD, from sign-off run ``tile.full``
+
+.. figure:: images/ir_tile_func_VSS.png
+
+   Tile, functional workload, VSS, from sign-off run ``tile.full``
+
+2.2 Top, functional workload
+----------------------------
+
+Sign-off run ``top.full`` (R13), lines of its log:
+
+::
+
+   PASS  power        5 of 5 items passed, 377 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each keygen_tile counts with the 4.582 mW of its own run
+           note: the power of fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   OPEN  ir           1 of 2 items passed, 676 s
+           fail drop/VDD: 2.4463 % (at most 2), 17.1 mV at clkbuf_leaf_76__12158_ (173.151, 101.25) [open: func drop 2.45% on VDD against the top's 2.0% (VSS 1.81% within), worst at a clock buffer of config_access in the gap at (173.2, 101.3) um; each tile counts with the 4.58 mW of its own functional run (R11)]
+           note: static, with ideal supplies: VDD at the 144 points of power.sources; VSS at the 136 points of power.sources
+
+and items of its report:
+
+::
+
+   total     pass  128.5 mW on the run test=workload, mode func, corner TT
+   drop/VDD  fail  2.4463 % (at most 2), 17.1 mV at clkbuf_leaf_76__12158_ (173.151, 101.25)
+   drop/VSS  pass  1.8113 % (at most 2), 12.7 mV at clkbuf_leaf_76__12158_ (173.151, 101.52)
+
+The VDD drop misses the top's 2.0% and stays open under the row
+``keygen_top:ir`` of the open items. The drop is highest along the gap and
+in the west SRAM column's channel.
+
+.. figure:: images/ir_top_func_VDD.png
+
+   Top, functional workload, VDD, from sign-off run ``top.full`` (R13)
+
+.. figure:: images/ir_top_func_VSS.png
+
+   Top, functional workload, VSS, from sign-off run ``top.full`` (R13)
+
+2.3 Top, shift workload
+-----------------------
+
+Sign-off run ``top.ir_shift``, lines of its log:
+
+::
+
+   PASS  power        5 of 5 items passed, 292 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+           note: each keygen_tile counts with the 4.582 mW of its own run
+           note: the power of fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+   FAIL  ir           2 of 3 items passed, 461 s
+           fail pending/*: nothing fails under the pending row keygen_top:ir: remove the row
+           note: static, with ideal supplies: VDD at the 144 points of power.sources; VSS at the 136 points of power.sources
+
+and items of its report:
+
+::
+
+   total       pass  111.2 mW on the run test=shift, mode shift, corner TT
+   period/clk  pass  the workload test=shift runs clk at 0.714 ns, and the mode shift signs it off at 0.714 ns
+   drop/VDD    pass  1.7369 % (at most 2), 12.2 mV at clkbuf_leaf_76__12158_ (173.151, 101.25)
+   drop/VSS    pass  1.2661 % (at most 2), 8.86 mV at clkbuf_leaf_76__12158_ (173.151, 101.52)
+
+Both rails are within 2.0%. The check fails only because the open row
+``keygen_top:ir``, which is written for the functional miss, matches nothing
+in a shift run. The shift bench runs ``clk`` at 0.714 ns, although the chip
+holds ``clk`` still in shift, and each tile counts with its functional
+power, so these figures hold more than the shift mode draws.
+
+.. figure:: images/ir_top_shift_VDD.png
+
+   Top, shift workload, VDD, from sign-off run ``top.ir_shift``
+
+.. figure:: images/ir_top_shift_VSS.png
+
+   Top, shift workload, VSS, from sign-off run ``top.ir_shift``
+
+3 Not done
+==========
+
+The sign-off runs its drop check at TT only, at workload power. No run at
+1.25 times the power was made, and the limits of Table 1 are the
+specification's split at workload power. The maps show the drop at the cell
+supply pins that the voltage files list, not on the grid between them.

@@ -80,9 +80,12 @@ from the final netlists, which is committed as `doc/scan_chains.txt`, and
 views` writes the hand-off views of both levels under `build/views/` from
 their final databases alone (GDS, abstract LEF, netlist, SPEF, each mode's
 SDC and Liberty models at SS, TT and FF), and `make check-views-package`
-checks them. Each of these has a target that must fail on a damaged input:
+checks them. `make drop-maps DROP_MAP_SIGNOFF=DIR` draws the static drop
+of the sign-off's functional and shift runs of both levels, found under DIR
+(`build/signoff` by default), into `runs/images/`, and `runs/ir-results.rst`
+gives the figures. Each of these has a target that must fail on a damaged input:
 `scan-sim-bad`, `bist-sim-fault`, `xcheck-sim-bad`, `flat-timing-bad`,
-`scan-description-bad`, `views-bad` and `checks-bad`. Each stage saves its
+`scan-description-bad`, `views-bad`, `drop-map-bad` and `checks-bad`. Each stage saves its
 database under `build/` and is redone when the content of its inputs changes.
 `signoff run signoff/keygen_tile.toml` and `signoff run signoff/keygen_top.toml`
 run the whole sign-off of each level; only SIGNOFF PASS is signed off.
