@@ -158,25 +158,48 @@ its net.
 5.2 Power and static drop
 -------------------------
 
+Table 6 gives the power of each workload as the sign-off's power check
+reports it, at the TT corner (0.70 V). The functional workload is the
+sustained run with random fields and every tile keying, and the shift
+workload is the chain simulation. The top's figures hold the eight tiles and
+the eight SRAMs.
+
+.. table:: Table 6. Power by workload, TT
+
+   =====  ========  ========  ===================  ==================================================
+   level  workload  power     sign-off run         note
+   =====  ========  ========  ===================  ==================================================
+   tile   func      4.582 mW  ``tile.full``
+   top    func      128.5 mW  ``top.full``, R13    estimate, each tile at 4.582 mW
+   top    shift     111.2 mW  ``top.ir_shift``     estimate, each tile at 4.582 mW, ``clk`` running
+   =====  ========  ========  ===================  ==================================================
+
+The top's shift figure counts each tile at its functional power, and its
+bench runs ``clk`` at 0.714 ns, which the chip holds still in shift, so it
+holds more than the shift mode draws. Glitch power is left out, because the
+activity comes from a simulation without cell delays.
+
 The block's static drop limit is 3% per rail at 1.25 times each workload's
 power, split inside the block between the tile and the top as the
-specification, section 13, gives. Drop in the chip's own package and bumps
-is outside that limit.
+specification, section 13, gives. The drop of each run and its map are given
+in the static IR drop results record. The top's functional drop on VDD is
+2.45% in run R13, over the top's 2.0%, and is an open item of the sign-off.
+Drop in the chip's own package and bumps is outside that limit.
 
 6 Hand-off views
 ================
 
-Table 6 lists the views that will be handed over once the block is signed
+Table 7 lists the views that will be handed over once the block is signed
 off. ``make views`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of the
 block and of its tile under ``build/views/`` from the final databases, and
 ``make check-views-package`` holds them to the netlist's ports and to their
 corners. The Liberty models are written for the SS, TT and FF corners, one
 file a mode. The static drop results and their maps are kept in the static
-drop results record, and the scan description is written from the final
+IR drop results record, and the scan description is written from the final
 netlists as the scan description document, section 8.1, gives. No view is
 signed off while the block's sign-off fails.
 
-.. table:: Table 6. Hand-off views
+.. table:: Table 7. Hand-off views
 
    ===========================  ====================================================
    view                         contents
@@ -225,4 +248,5 @@ SRAM address, write data and read data paths at SS and FF, and every arc of
 the Liberty models that passes an SRAM, whose typical view the models read
 at every corner. Every port is registered before or after the SRAMs
 (specification, section 3), so the port budgets of Table 3 do not rest on
-that view.
+that view. The SRAM's power comes from its Liberty model alone, so the top's
+power in Table 6 and the top's drop are estimates as well.
