@@ -98,9 +98,11 @@ whose arrival on the final layout is taken as that mean.
    test reset      ``test_rst_n``                    south  ``test_clk``, falling edge  0.5 ns   shift
    ==============  ================================  =====  ==========================  =======  ===========
 
-The block was closed with each input driven by a ``BUFx2_ASAP7_75t_R`` and a
-10 fF load on each output. Outside its own modes a port is bounded within
-one ``test_clk`` period (2,500 ps) and has no hold check. ``mbist_done`` and
+The constraints take each input as driven by a ``BUFx2_ASAP7_75t_R`` and
+each output as loaded with 10 fF. The 0.5 ns of ``test_rst_n`` is set by the
+constraints alone, because the locked limits give it no budget, and the
+sign-off lists it as an open item. Outside its own modes a port of Table 3
+is bounded within one ``test_clk`` period (2,500 ps) and has no hold check. ``mbist_done`` and
 ``mbist_fail`` are static levels, bounded within one ``clk`` period (714 ps)
 from their registers. ``rst_n`` and ``axi_rst_n`` are asynchronous and
 reach their synchronizers within one period of their own clock.
@@ -138,10 +140,10 @@ its bumps and one that holds the rest of its mesh.
 
 VDD and VSS bumps alternate on a 50 um grid of 7 columns and 5 rows centred
 on the outline, which gives 18 VDD and 17 VSS bumps with 16 um pads. Table 5
-gives the net of each bump by its centre. The M8 and M9 mesh has eight VDD
-and VSS pairs of 2 um straps in each 50 um, so two straps of the bump's own
-net lie under every pad on both layers, and each pad feeds the M9 straps of
-its net.
+gives the net of each bump by the x and y of its centre. The M8 and M9 mesh
+has eight VDD and VSS pairs of 2 um straps in each 50 um, so two straps of
+each net lie under every pad on both layers, and each pad feeds the M9
+straps of its own net.
 
 .. table:: Table 5. Bump map, centres in um
 
