@@ -22,13 +22,14 @@ functional run is run R13. Percentages are of 0.70 V.
 
 .. table:: Table 1. Static drop by level and workload, TT
 
-   =====  ========  =================  ========  =================  =================  =====  =================
-   level  workload  sign-off run       power     VDD drop           VSS drop           limit  ``ir`` check
-   =====  ========  =================  ========  =================  =================  =====  =================
-   tile   func      ``tile.full``      4.582 mW  0.19471%, 1.36 mV  0.20657%, 1.45 mV  0.4%   PASS
-   top    func      ``top.full``, R13  128.5 mW  2.4463%, 17.1 mV   1.8113%, 12.7 mV   2.0%   OPEN, VDD over
-   top    shift     ``top.ir_shift``   111.2 mW  1.7369%, 12.2 mV   1.2661%, 8.86 mV   2.0%   FAIL, section 2.3
-   =====  ========  =================  ========  =================  =================  =====  =================
+   =====  ========  =================  =========  ===================  =================  =====  =================
+   level  workload  sign-off run       power      VDD drop             VSS drop           limit  ``ir`` check
+   =====  ========  =================  =========  ===================  =================  =====  =================
+   tile   func      ``tile.full``      4.582 mW   0.19471%, 1.36 mV    0.20657%, 1.45 mV  0.4%   PASS
+   tile   shift     ``tile.ir_shift``  0.6075 mW  0.025429%, 0.178 mV  0.026%, 0.182 mV   0.4%   PASS
+   top    func      ``top.full``, R13  128.5 mW   2.4463%, 17.1 mV     1.8113%, 12.7 mV   2.0%   OPEN, VDD over
+   top    shift     ``top.ir_shift``   111.2 mW   1.7369%, 12.2 mV     1.2661%, 8.86 mV   2.0%   FAIL, section 2.4
+   =====  ========  =================  =========  ===================  =================  =====  =================
 
 Every worst node of the top lies at one clock buffer, ``clkbuf_leaf_76__12158_``,
 at x = 173.151 um, which is in the gap between the west tiles and the east
@@ -80,7 +81,40 @@ sign-off names.
 
    Tile, functional workload, VSS, from sign-off run ``tile.full``
 
-2.2 Top, functional workload
+2.2 Tile, shift workload
+------------------------
+
+Sign-off run ``tile.ir_shift``, lines of its log:
+
+::
+
+   PASS  power        3 of 3 items passed, 932 s
+           note: activity comes from a run without cell delays, so glitch power is left out
+   PASS  ir           2 of 2 items passed, 959 s
+           note: static, with ideal supplies: VDD over its 9 pin shapes on M6; VSS over its 9 pin shapes on M6
+
+and items of its report:
+
+::
+
+   total       pass  0.6075 mW on the run test=shift +period_ns=5, mode shift, corner TT
+   period/clk  pass  the workload test=shift +period_ns=5 runs clk at 4.9999 ns, and the mode shift signs it off at 5 ns
+   drop/VDD    pass  0.025429 % (at most 0.4), 0.178 mV at hold4037 (1.053, 30.51)
+   drop/VSS    pass  0.026 % (at most 0.4), 0.182 mV at clkbuf_leaf_0__02714_ (1.404, 30.24)
+
+The worst nodes lie in the same row at the west edge as in func, shared by
+six nodes on VDD and seven on VSS, and the map names the same instances as
+the sign-off.
+
+.. figure:: images/ir_tile_shift_VDD.png
+
+   Tile, shift workload, VDD, from sign-off run ``tile.ir_shift``
+
+.. figure:: images/ir_tile_shift_VSS.png
+
+   Tile, shift workload, VSS, from sign-off run ``tile.ir_shift``
+
+2.3 Top, functional workload
 ----------------------------
 
 Sign-off run ``top.full`` (R13), lines of its log:
@@ -115,7 +149,7 @@ in the west SRAM column's channel.
 
    Top, functional workload, VSS, from sign-off run ``top.full`` (R13)
 
-2.3 Top, shift workload
+2.4 Top, shift workload
 -----------------------
 
 Sign-off run ``top.ir_shift``, lines of its log:
