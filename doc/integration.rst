@@ -168,13 +168,14 @@ the eight SRAMs.
 
 .. table:: Table 6. Power by workload, TT
 
-   =====  ========  ========  ===================  ==================================================
-   level  workload  power     sign-off run         note
-   =====  ========  ========  ===================  ==================================================
-   tile   func      4.582 mW  ``tile.full``
-   top    func      128.5 mW  ``top.full``, R13    estimate, each tile at 4.582 mW
-   top    shift     111.2 mW  ``top.ir_shift``     estimate, each tile at 4.582 mW, ``clk`` running
-   =====  ========  ========  ===================  ==================================================
+   =====  ========  =========  =================  ================================================
+   level  workload  power      sign-off run       note
+   =====  ========  =========  =================  ================================================
+   tile   func      4.582 mW   ``tile.full``
+   tile   shift     0.6075 mW  ``tile.ir_shift``  tile ``clk`` at 5 ns
+   top    func      128.5 mW   ``top.full``, R13  estimate, each tile at 4.582 mW
+   top    shift     111.2 mW   ``top.ir_shift``   estimate, each tile at 4.582 mW, ``clk`` running
+   =====  ========  =========  =================  ================================================
 
 The top's shift figure counts each tile at its functional power, and its
 bench runs ``clk`` at 0.714 ns, which the chip holds still in shift, so it
@@ -183,10 +184,10 @@ activity comes from a simulation without cell delays.
 
 The block's static drop limit is 3% per rail at 1.25 times each workload's
 power, split inside the block between the tile and the top as the
-specification, section 13, gives. The drop of each run and its map are given
-in the static IR drop results record. The top's functional drop on VDD is
-2.45% in run R13, over the top's 2.0%, and is an open item of the sign-off.
-Drop in the chip's own package and bumps is outside that limit.
+specification, section 13, gives. Drop in the chip's own package and bumps
+is outside that limit. The drop of each run and its map are given in the
+static IR drop results record. The top's functional drop on VDD is 2.45% in
+run R13, over the top's 2.0%, and is an open item of the sign-off.
 
 6 Hand-off views
 ================
