@@ -186,7 +186,7 @@ The block's static drop limit is 3% per rail at 1.25 times each workload's
 power, split inside the block between the tile and the top as the
 specification, section 13, gives. Drop in the chip's own package and bumps
 is outside that limit. The drop of each run and its map are given in the
-static IR drop results record. The top's functional drop on VDD is 2.45% in
+record Static IR Drop Results. The top's functional drop on VDD is 2.45% in
 run R13, over the top's 2.0%, and is an open item of the sign-off.
 
 6 Hand-off views
@@ -197,9 +197,9 @@ off. ``make views`` writes the GDS, LEF, Liberty, netlist, SPEF and SDC of the
 block and of its tile under ``build/views/`` from the final databases, and
 ``make check-views-package`` holds them to the netlist's ports and to their
 corners. The Liberty models are written for the SS, TT and FF corners, one
-file a mode. The static drop results and their maps are kept in the static
-IR drop results record, and the scan description is written from the final
-netlists as the scan description document, section 8.1, gives. No view is
+file a mode. The static drop results and their maps are kept in the record
+Static IR Drop Results, and the scan description is written from the final
+netlists as the Scan Description, section 8.1, gives. No view is
 signed off while the block's sign-off fails.
 
 .. table:: Table 7. Hand-off views
@@ -239,7 +239,7 @@ The timing-model writer leaves out every path exception given with
 hold exclusions on ``mbist_done``, ``mbist_fail`` and ``scan_out`` in func
 and mbist, those on the key, AXI and BIST outputs in shift, and the bound
 from ``rst_n`` and ``axi_rst_n`` to their synchronizers. At these ports a
-model can be tighter than the block was closed for.
+model can be tighter than the block's own constraints.
 
 6.2 Estimates
 -------------
