@@ -45,7 +45,7 @@ The maps are drawn by ``make drop-maps`` from each run's voltage files, with
 ``DROP_MAP_SIGNOFF`` set to the folder of the sign-off runs. Each shows the
 worst drop in each bin (0.74 um in the tile, 2.34 um in the top) on a scale
 from 0 to the map's own worst drop, grey where no node lies, and a ring at
-the worst node. In the top each tile and SRAM draws its current at a single
+the worst node. The top's voltage files list each tile and SRAM as a single
 node, so they stand grey with one dot. The scale differs from map to map.
 
 2.1 Tile, functional workload
