@@ -43,7 +43,7 @@ timing, and "own" figures from the project's scripts.
 | Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | +7.5 ps func, +3.0 ps mbist (sign-off) | met |
 | Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | +3.5 ps at FF and +13.4 ps at SS, every mode (sign-off) | met |
 | Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +455.8 ps (sign-off) | met |
-| Flat timing across the hierarchy | 0 ps or better | | FLAT_TIMING_CELL | FLAT_TIMING_STATUS |
+| Flat timing across the hierarchy | 0 ps or better | | final netlists with the routed SPEF of both levels: setup -9.44 ps at SS in func and mbist, inside tile 7; hold met at SS (+11.98 ps) and FF (+5.02 ps) in every mode; 4 unconstrained endpoints in shift (own) | top miss |
 | Routing | no violation, no open | 0 violations (sign-off) | 0 router violations, 0 opens, 0 shorts; DRC and LVS clean (sign-off) | met |
 | Slew, load, fanout | Liberty's limits | met (sign-off) | 118 pins over the slew limit at SS, 713 ps worst; load and fanout met (sign-off) | top miss |
 | Port registers' clock skew | 125 ps from the mean | met (sign-off) | `test_clk` phase divider 434 ps from the mean in shift at SS (sign-off) | top miss |
@@ -52,9 +52,9 @@ timing, and "own" figures from the project's scripts.
 | Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 32.9% (own) | met |
 | Top channels | at most 12 um | | widest 11.95 um (own) | met |
 | Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 2.45% VDD against 2.0% (VSS 1.81%), at clock leaf buffers of `config_access` in the gap; shift 1.74% VDD and 1.27% VSS (sign-off); grid alone at 1.25 x estimate 4.34% func and 4.13% shift on VDD against 2.5% (own) | top miss |
-| Scan chains | 40, balanced within 5% | 5 chains of 542 to 543 (own) | 40 chains of 735 to 738, 0.41% (own); SCAN_SIM_CELL | SCAN_SIM_STATUS |
-| Memory BIST | pass on every SRAM | | BIST_CELL | BIST_STATUS |
-| Known outputs after reset | no X on a control output | | XCHECK_CELL | XCHECK_STATUS |
+| Scan chains | 40, balanced within 5% | 5 chains of 542 to 543 (own) | 40 chains of 735 to 738, 0.41% (own); all 40 shift in the final netlists, 1,606 `test_clk` edges (own) | met |
+| Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault fails only its SRAM (own) | met |
+| Known outputs after reset | no X on a control output | | none in 204 samples through reset release and idle, nor in the 1,647 of the whole run (own) | met |
 | Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.5 mW func, 111.2 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 28 of 30, 18 of 20 (sign-off) | met |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% (sign-off) | met |
@@ -72,16 +72,17 @@ The test command, which continuous integration runs, is
     make ci
 
 Other targets: `make synth-tile place-tile cts-tile route-tile final-tile`,
-`make synth-top place-top cts-top route-top final-top`, `make early-tile
+`make synth-top place-top cts-top route-top eco-top final-top` (the ECO
+stage works on the routed top, see `runs/r11-setup-margin-and-eco.rst` and
+`runs/r13-threshold-swaps.rst`), `make early-tile
 early-top` (constraints before routing), `make check-floorplan-top
 check-chains-tile check-chains-top figures-tile figures-top`, `make eq-tile
 eq-top` (final netlists proved equal to the RTL),
 and the project's own checks of the final netlists: `make scan-sim-tile
 scan-sim-top` (scan shift through every chain), `make bist-sim` (memory BIST
 of each SRAM), `make xcheck-sim` (no unknown control output after reset) and
-`make flat-timing FLAT_TIMING_TOP=extracted` (top and tile netlists timed as
-one design, with the top's wires extracted from its final DEF while its route
-is unclosed). `make scan-description` writes the scan description for test
+`make flat-timing` (top and tile netlists timed as one design, with the
+routed SPEF of each level). `make scan-description` writes the scan description for test
 from the final netlists, which is committed as `doc/scan_chains.txt`, and
 `make check-scan-description` fails when the committed copy differs. `make
 views` writes the hand-off views of both levels under `build/views/` from
@@ -105,9 +106,8 @@ line for each with its log under `build/signoff/`. It fails unless each
 verdict is SIGNOFF PASS or SIGNOFF OPEN and each own check passes or has its
 key (such as `flat-timing/top`, listed in `flow/common/signoff.mk`) in
 `signoff/pending`. `SIGNOFF_RECORD=--record` makes it a recorded run. It
-takes over an hour and is not part of `make ci`, and it has not yet been run
-in full; `make signoff-summary-bad` shows its summary failing on made-up
-inputs.
+takes over an hour and is not part of `make ci`. `make signoff-summary-bad`
+shows its summary failing on made-up inputs.
 
 ## Layout of the repository
 
@@ -150,7 +150,13 @@ inputs.
   2.5% (`make grid-ir-top grid-ir-shift-top`, R13 floorplan). Its estimate
   puts 15 mW in a tile against the 4.58 mW that the tile's sign-off
   measures, and the worst drop lies in the SRAM-to-tile channel of tile 0.
-- FLAT_TIMING_ITEM
+- Flat timing of both final netlists with their routed SPEF misses setup
+  by 9.44 ps at SS in func and mbist on a path inside tile 7
+  (`u_config...value[5]` to `key_data[215]`). The tile's own sign-off has
+  +21.7 ps there; timed flat, the top's clock arrives at that tile's
+  capture register 19 ps earlier against its launch than in the tile alone.
+  In shift the four flops of the core and AXI reset synchronizers, whose
+  clocks are held at 0 there, have no constraint.
 - The sign-off's `equiv` and `rtl` checks of the top fail on the 40 tile
   `scan_in` pins that the scan stitch rewires: its list of inserted ports
   takes top ports only, which signoff 1.6d still does. These are tool rows
@@ -158,7 +164,10 @@ inputs.
   RTL would take the tiles' chains off the top's chains, which the plan
   runs through the tiles, so none was built. The scan shift simulation of
   the final netlists and the equivalence tool's proof of the top stand in.
-- `make signoff` MAKE_SIGNOFF_ITEM
+- `make signoff` ran through once on the R13 build, with the stages up to
+  date rather than from a clean checkout: SIGNOFF PASS for the tile,
+  SIGNOFF OPEN for the top, every own check passed or listed (14 of 14).
+  No release has been marked, because the top is not signed off.
 - Mutants at the top: the draw has 30 in all and 20 in control logic, with
   bars of 85% and 70%, and R13 catches 28 and 18. The four survivors change
   nothing that the interface specification defines at the ports:
