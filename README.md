@@ -152,9 +152,11 @@ shows its summary failing on made-up inputs.
   measures, and the worst drop lies in the SRAM-to-tile channel of tile 0.
 - Flat timing of both final netlists with their routed SPEF misses setup
   by 9.44 ps at SS in func and mbist on a path inside tile 7
-  (`u_config...value[5]` to `key_data[215]`). The tile's own sign-off has
-  +21.7 ps there; timed flat, the top's clock arrives at that tile's
-  capture register 19 ps earlier against its launch than in the tile alone.
+  (`u_config...value[5]` to `key_data[215]`). Timed flat, with the top's
+  tree and derate ahead of the tile's, the capture register's clock comes
+  19 ps before the launch register's after pessimism removal, while the
+  tile's own sign-off reads +21.7 ps at its worst path. The path was not
+  timed alone in the tile.
   In shift the four flops of the core and AXI reset synchronizers, whose
   clocks are held at 0 there, have no constraint.
 - The sign-off's `equiv` and `rtl` checks of the top fail on the 40 tile
