@@ -52,4 +52,8 @@ the level, macros left out.
    R12  top    route (flow)         -30.7   -222.5    -2.1   8%        494     n/a       ``r12-synchronizers-on-the-trees``
    R13  top    ECO and sign-off     +3.0    0         +3.5   7%        0       6,711     ``r13-threshold-swaps``
    R13  tile   sign-off PASS        +21.7   0         +9.3   0         0       3,486     ``r13-threshold-swaps``
+   R14  top    ECO, unclosed        -57.8   n/a       +5.1   7%        30      n/a       ``r14-channel-straps``
+               (flow)
+   R15  top    route, stopped       -90.5   -1,777.3  +4.8   8%        442     n/a       ``r14-channel-straps``
+               (flow)
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================

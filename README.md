@@ -140,8 +140,11 @@ shows its summary failing on made-up inputs.
   divider clock moves them and the mean with it.
 - The top's functional drop is 2.45% on VDD against its 2.0% (VSS 1.81%),
   at the clock leaf buffers of `config_access` in the gap at (173.2,
-  101.3) um. The gap's M5 and M7 straps are as sparse as elsewhere, and
-  denser straps there would take tracks from the most crowded channel. The
+  101.3) um, on a row end 3.7 um from the nearest M5 strap. Two trials with
+  one more strap pair at the channels' row ends (R14, R15) brought the
+  grid-only estimate at 1.25 times down to 2.47% and 2.81%, but neither
+  route closed (30 and 442 router violations), so R13 stays the layout of
+  record. The
   shift drop passes (1.74% VDD, 1.27% VSS, 111.2 mW). Shift drops are run
   with the commands in the comments of `signoff/keygen_tile.toml` and
   `signoff/keygen_top.toml`.
