@@ -336,7 +336,8 @@ reading (DR-25 to DR-32).
        and 519 tracks, 42% for 513 nets). The specification states it.
      - global route of the gap and the east SRAM column
      - open: the gap by ``config_access`` is the global route's tightest
-       spot in R10 and R11 (142% to 145%)
+       spot in R10 to R15 (141% to 145%), and its sparse row-end straps
+       set the functional drop (R14)
    * - DR-26
      - The vertical cut through the east SRAM column carries 3,404 to 3,483
        nets on 5,046 M4 and M6 tracks (67.5% to 69.0%) before the top's M6
@@ -364,7 +365,8 @@ reading (DR-25 to DR-32).
      - Hold repair at the SRAM pins on the extracted layout at FF, with the
        hold cells counted in the top's 7%.
      - hold at FF in func and mbist at sign-off, hold-cell area script
-     - hold at FF in func and mbist passes at sign-off (R11)
+     - hold at FF passes at sign-off in every mode (R13; func and mbist
+       from R11)
    * - DR-29
      - The AXI slave sampled the copy of the core reset in
        ``config_access``, so its readies fell up to one ``axi_clk`` cycle
