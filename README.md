@@ -172,7 +172,8 @@ shows its summary failing on made-up inputs.
 - `make signoff` ran through once on the R13 build, with the stages up to
   date rather than from a clean checkout: SIGNOFF PASS for the tile,
   SIGNOFF OPEN for the top, every own check passed or listed (14 of 14).
-  No release has been marked, because the top is not signed off.
+  `make views` and `make check-views-package` pass on the same build. No
+  release has been marked, because the top is not signed off.
 - Mutants at the top: the draw has 30 in all and 20 in control logic, with
   bars of 85% and 70%, and R13 catches 28 and 18. The four survivors change
   nothing that the interface specification defines at the ports:
