@@ -399,6 +399,14 @@ typical-view derate) is then met by skew rather than by buffers on 2,112
 pins, and the read path, 240 ps derated, still fits its cycle. The top's tree
 is balanced to the clock latency in the tile's timing views.
 
+The registers on ``test_clk`` (the phase divider, the scan-out channel flops
+and the test reset synchronizer) are fed from the divider's own clock net. The
+tree builder would balance the channel flops against the shift trees that hang
+from the divider and delay them by about 0.45 ns at SS, which puts the divider
+far from the mean arrival of the ``test_clk`` port registers. Fed together,
+they arrive within about 0.07 ns of each other, and the channel flops sample the
+chain ends before the shift edge reaches them.
+
 10.2 Resets
 -----------
 
@@ -548,6 +556,15 @@ write data, which put 256-bit buses along the whole column and 10,101 of the
 east SRAM column's channel. The BIST compare registers share the word
 register's fence. A compare fence of their own, level with the read data
 pins, raised the router's count to 23,003 in a probe of R09.
+
+Clock buffers are not members of a fence, so the legalizer keeps them out of
+every fence and stacks the leaves of a fenced cluster in the first row past
+its edge. After the tree is built, each leaf buffer whose registers all
+stand in one fence joins that fence and is placed at the middle of its
+registers. In R13 twelve leaves of ``config_access`` stood in the row below
+its fence, and that row gave the top's worst drop (run record R16). The
+upper levels of the tree stay where the tree builder put them, because
+moving them changed the skew and doubled the hold cells (R17).
 
 Each R2 bit feeds the same field pin of two tiles, one above the other. With
 one driver for both, the shortest tree runs its vertical trunk along the

@@ -9,6 +9,181 @@ source $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
 # -----------------------------------------------------------------------------
+# Test clock registers
+# -----------------------------------------------------------------------------
+# The tree builder balances every branch against those behind a divider, so
+# it delays the scan-out channel flops and the test reset synchronizer by
+# the shift trees that hang from the phase divider (a string of 25 buffers,
+# 0.45 ns at SS). Those registers share the divider's port timing against
+# test_clk, so they are fed from the divider's own clock net instead: the
+# lowest two levels of their tree are kept, the buffers above them go.
+set block [ord::get_db_block]
+
+set divider ""
+foreach inst [$block getInsts] {
+  if {[string match "u_test_controller.phase*" [$inst getName]] && [[$inst getMaster] isSequential]} {
+    set divider $inst
+  }
+}
+if {$divider eq ""} {
+  error "post_cts: no phase divider register"
+}
+set test_root [[$divider findITerm CLK] getNet]
+
+proc buffer_output {inst} {
+  if {[[$inst getMaster] getType] ne "CORE" || ![string match "BUF*" [[$inst getMaster] getName]]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# Levels above the registers: 1 for a buffer that drives a register
+proc tree_height {inst} {
+  set height 0
+  foreach sink [[buffer_output $inst] getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set child [$sink getInst]
+    if {[buffer_output $child] eq ""} {
+      set height [expr {max($height, 1)}]
+    } else {
+      set height [expr {max($height, [tree_height $child] + 1)}]
+    }
+  }
+  return $height
+}
+
+# Buffers of height 2 (or a lone leaf under a taller one) stay and move up
+# to the root net; the taller ones are collected for removal.
+set ::kept_heads {}
+set ::removed    {}
+proc split_tree {net} {
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} {
+      continue
+    }
+    set inst [$sink getInst]
+    if {[buffer_output $inst] eq ""} {
+      continue
+    }
+    if {[tree_height $inst] <= 2} {
+      lappend ::kept_heads $sink
+    } else {
+      lappend ::removed $inst
+      split_tree [buffer_output $inst]
+    }
+  }
+}
+split_tree $test_root
+
+foreach sink $::kept_heads {
+  $sink disconnect
+  $sink connect $test_root
+}
+set chain_nets {}
+foreach inst $::removed {
+  lappend chain_nets [buffer_output $inst]
+  odb::dbInst_destroy $inst
+}
+foreach net $chain_nets {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+estimate_parasitics -placement
+puts [format "post_cts: test_clk registers fed from %s through %d branch buffers, %d buffers removed" \
+  [$test_root getName] [llength $::kept_heads] [llength $::removed]]
+
+# -----------------------------------------------------------------------------
+# Clock buffers in their fences
+# -----------------------------------------------------------------------------
+# The tree's buffers join no group, so legalizing keeps them out of every
+# fence, and the buffers of a fenced cluster pile up in the first row past
+# its edge. In R13 twelve of config_access's stood in the row just below its
+# fence (y = 101.25 um), and that row's rail and its vias at the gap's one
+# strap pair gave the top's worst drop (2.45% against 2.0%); the rows along
+# the word register fences came next. A clock buffer whose loads all stand
+# in one fence joins that fence's group and goes to the middle of its loads,
+# so that legalizing puts it among them.
+proc load_group {inst} {
+  set group ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set sink_group [[$sink getInst] getGroup]
+      if {$sink_group eq "NULL" || ($group ne "" && $sink_group ne $group)} {
+        return ""
+      }
+      set group $sink_group
+    }
+  }
+  return $group
+}
+
+proc load_middle {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[$sink isInputSignal]} {
+        lassign [[$sink getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+        incr count
+      }
+    }
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+# Leaves only: moving the upper levels as well (R17) took the hold cells
+# from 4.6% to 7.1% of the cell area at the route, because it changed the
+# tree's skew.
+set fenced 0
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf_*" [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set leaf 1
+  foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$sink isInputSignal] && [string match "clkbuf_*" [[$sink getInst] getName]]} {
+      set leaf 0
+    }
+  }
+  set group [load_group $inst]
+  if {!$leaf || $group eq ""} {
+    continue
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  lassign [load_middle $inst] x y
+  set width  [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [expr {min(max($x, [$box xMin]), [$box xMax] - $width)}]
+  set y [expr {min(max($y, [$box yMin]), [$box yMax] - $height)}]
+  $group addInst $inst
+  $inst setLocation $x $y
+  incr fenced
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "post_cts: %d leaf clock buffers placed inside the fences of their loads" $fenced]
+
+# -----------------------------------------------------------------------------
 # SRAM clock taps
 # -----------------------------------------------------------------------------
 # Each SRAM clock pin joins the tree net that brings its edge closest to
@@ -121,3 +296,13 @@ set_dont_use $delay_cells
 
 detailed_placement
 check_placement -verbose
+
+# Clock buffers in the most crowded row span of 10 um after legalization
+set spans [dict create]
+foreach inst [$block getInsts] {
+  if {[string match "clkbuf_*" [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    dict incr spans [list $y [expr {$x / (10 * [$block getDbUnitsPerMicron])}]]
+  }
+}
+puts [format "post_cts: at most %d clock buffers in one row within 10 um" [tcl::mathfunc::max {*}[dict values $spans]]]
