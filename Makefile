@@ -330,9 +330,8 @@ include tools/ci.mk
 # Continuous integration
 # =============================================================================
 # The README's test command. It runs the function checks of both levels, the
-# flow at full size as far as each level goes today (the tile to its final
-# stage, the top to its clock tree), and the project's own checks on the
-# results. Each sign-off run has its own output folder.
+# flow at full size to each level's final stage (the top's through its ECO
+# stage), and the project's own checks on the results. Each sign-off run has its own output folder.
 CI_OUT := build/signoff/ci
 
 .PHONY: ci ci-model ci-function ci-flow ci-checks
@@ -354,7 +353,7 @@ ci-checks: ci-flow early-tile early-top check-floorplan-top check-chains-tile ch
 	python3 scripts/check_flow_slack.py signoff/pending \
 	  tile:timing:build/tile/reports/route_timing.rpt \
 	  tile:route:build/tile/flow/logs/asap7/keygen_tile/base/5_2_route.log \
-	  top:route:build/top/flow/logs/asap7/keygen_top/base/5_2_route.log \
-	  top:route-func:build/top/reports/route_timing_func.rpt \
-	  top:route-shift:build/top/reports/route_timing_shift.rpt \
-	  top:route-mbist:build/top/reports/route_timing_mbist.rpt
+	  top:eco:build/top/eco/eco.log \
+	  top:eco-func:build/top/reports/eco_timing_func.rpt \
+	  top:eco-shift:build/top/reports/eco_timing_shift.rpt \
+	  top:eco-mbist:build/top/reports/eco_timing_mbist.rpt

@@ -6,8 +6,11 @@
 detailed-route log ends with router violations or unrouted nets, that
 signoff/pending does not list. A row for a miss reads
     flow/LEVEL/STAGE/setup  reason in three words or more
-and for a route flow/LEVEL/route/drc or flow/LEVEL/route/open. A stage
-named route takes the detailed router's log instead of a timing report.
+and for a route flow/LEVEL/route/drc or flow/LEVEL/route/open (eco in
+place of route for the ECO stage). A stage
+named route takes the detailed router's log instead of a timing report, and
+a stage named eco the ECO stage's log, whose output lines give the router
+violations and whether every net is routed after its own detailed routes.
 A listed figure that meets is printed as a note, since a level that is not
 closed yet moves by some picoseconds between builds."""
 
@@ -49,6 +52,15 @@ def route_figures(log):
     }
 
 
+def eco_figures(log):
+    text = log.read_text()
+    outputs = re.findall(r"^eco: output .*router violations (\d+)", text, re.M)
+    routed = re.findall(r"^eco: .*router violations \d+, routed (\d)", text, re.M)
+    if not outputs or not routed:
+        raise ValueError(f"{log}: no ECO output line with router violations")
+    return {"drc": int(outputs[-1]), "open": 0 if routed[-1] == "1" else 1}
+
+
 def main(arguments):
     if len(arguments) < 2:
         print("usage: check_flow_slack.py PENDING LEVEL:STAGE:REPORT ...")
@@ -63,14 +75,19 @@ def main(arguments):
             failed = True
             continue
         try:
-            found = route_figures(report) if stage == "route" else slacks(report)
+            if stage == "route":
+                found = route_figures(report)
+            elif stage == "eco":
+                found = eco_figures(report)
+            else:
+                found = slacks(report)
         except ValueError as error:
             print(f"FAIL {level} {stage}: {error}")
             failed = True
             continue
-        if stage == "route":
+        if stage in ("route", "eco"):
             for check, count in found.items():
-                key = f"flow/{level}/route/{check}"
+                key = f"flow/{level}/{stage}/{check}"
                 if count == 0:
                     print(f"PASS {key} 0")
                     if key in rows:

@@ -200,7 +200,8 @@ endef
 # Cases
 # =============================================================================
 CHECKS_BAD_CASES := checks-bad-slvt checks-bad-hold checks-bad-utilization \
-                    checks-bad-channels checks-bad-chains checks-bad-unconstrained
+                    checks-bad-channels checks-bad-chains checks-bad-unconstrained \
+                    checks-bad-flow-slack
 
 .PHONY: checks-bad $(CHECKS_BAD_CASES)
 checks-bad: $(CHECKS_BAD_CASES)
@@ -271,3 +272,18 @@ checks-bad-unconstrained:
 	  test $$status -eq 0 || { echo "checks-bad: unconstrained: the session failed, so the case proves nothing"; exit 1; }; \
 	  python3 scripts/flat_timing.py $(CHECKS_BAD_DIR)/unconstrained --modes func > $(CHECKS_BAD_DIR)/unconstrained/check.log 2>&1; \
 	  $(call checks_bad_expect,unconstrained,$(CHECKS_BAD_DIR)/unconstrained/check.log,^FAIL unconstrained: func slow: [1-9][0-9]* endpoints without a constraint, as .*/SI)
+
+# The ECO's last router count at 3 and its functional setup at -5 ps
+checks-bad-flow-slack:
+	@mkdir -p $(CHECKS_BAD_DIR) && rm -f $(CHECKS_BAD_DIR)/flow_slack.*
+	@$(call checks_bad_inputs,flow-slack,$(TOP_BUILD)/eco/eco.log $(TOP_REPORTS)/eco_timing_func.rpt)
+	sed -E '/^eco: output/s/router violations [0-9]+/router violations 3/' \
+	  $(TOP_BUILD)/eco/eco.log > $(CHECKS_BAD_DIR)/flow_slack.eco.log
+	sed -E 's/^worst slack max .*/worst slack max -5.0/' \
+	  $(TOP_REPORTS)/eco_timing_func.rpt > $(CHECKS_BAD_DIR)/flow_slack.func.rpt
+	python3 scripts/check_flow_slack.py signoff/pending top:eco:$(CHECKS_BAD_DIR)/flow_slack.eco.log \
+	  top:eco-func:$(CHECKS_BAD_DIR)/flow_slack.func.rpt > $(CHECKS_BAD_DIR)/flow_slack.log 2>&1; \
+	  $(call checks_bad_expect,flow-slack,$(CHECKS_BAD_DIR)/flow_slack.log,^FAIL flow/top/eco/drc 3)
+	python3 scripts/check_flow_slack.py signoff/pending \
+	  top:eco-func:$(CHECKS_BAD_DIR)/flow_slack.func.rpt > $(CHECKS_BAD_DIR)/flow_slack.setup.log 2>&1; \
+	  $(call checks_bad_expect,flow-slack,$(CHECKS_BAD_DIR)/flow_slack.setup.log,^FAIL flow/top/eco-func/setup)

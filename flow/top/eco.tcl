@@ -215,6 +215,26 @@ proc take_off_wires {names} {
   return $count
 }
 
+# Worst setup slack of the paths through a net, at any of its pins
+proc net_setup_slack {name} {
+  set worst inf
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    return $worst
+  }
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Cells that are new or have another master than in $reference: these alone
 # move in legalization. Returns their nets.
 proc legalize_changes {reference} {
@@ -306,25 +326,6 @@ if {$::env(ECO_REPAIR)} {
     return [lsort -unique $nets]
   }
 
-  # Worst setup slack of the paths through a net, at any of its pins
-  proc net_setup_slack {name} {
-    set worst inf
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-      return $worst
-    }
-    foreach iterm [$net getITerms] {
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin eq ""} {
-        continue
-      }
-      set slack [get_property $pin slack_max]
-      if {[string is double -strict $slack] && $slack < $worst} {
-        set worst $slack
-      }
-    }
-    return $worst
-  }
 
   # A repaired net is routed anew, and in the crowded channels its new wires
   # can run far slower than the estimate: on R09 a buffered field net to a
@@ -471,10 +472,15 @@ if {$count > 0 || $wires > 0} {
 # 5. Violations left by the router
 # -----------------------------------------------------------------------------
 # The nets named in the router's markers lose their wires and are routed
-# again, for up to three rounds while the count falls. On R11 the last 42
-# stood in two crowded spots, at the gap by bank 3 and at tile 5's west edge.
+# again, with the nets of the standard cells that stand within a margin of
+# a marker, so that the router can move those neighbours too. The margin
+# grows by 1 um a round, for up to four rounds. On R11 the last 42 stood in
+# two crowded spots, at the gap by bank 3 and at tile 5's west edge. On R16
+# the named nets alone went from 23 to 42, and with the neighbours from 23
+# to 55. Cells alone count, because a macro's origin in a margin would take
+# every net of the macro.
 set net_type [[lindex [$block getNets] 0] getObjectType]
-proc marker_nets {category} {
+proc marker_nets {category margin} {
   set names {}
   foreach marker [$category getMarkers] {
     foreach source [$marker getSources] {
@@ -482,27 +488,58 @@ proc marker_nets {category} {
         lappend names [$source getName]
       }
     }
+    set box [$marker getBBox]
+    lappend ::marker_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   }
   foreach sub [$category getMarkerCategories] {
-    lappend names {*}[marker_nets $sub]
+    lappend names {*}[marker_nets $sub $margin]
   }
   return $names
 }
 
-for {set round 1} {$round <= 3 && [router_violations] > 0} {incr round} {
-  set before [router_violations]
+proc nets_near_markers {} {
+  set names {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach box $::marker_boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend names [[$iterm getNet] getName]
+          }
+        }
+        break
+      }
+    }
+  }
+  return $names
+}
+
+# Neighbours with less setup slack than this, in ps, keep their wires, since
+# the router draws a net anew with detours where the spot is crowded.
+set ripup_guard 60.0
+set dbu [$block getDbUnitsPerMicron]
+for {set round 1} {$round <= 4 && [router_violations] > 0} {incr round} {
+  set ::marker_boxes {}
   set names {}
   foreach category [$block getMarkerCategories] {
     if {[$category getName] eq "DRC"} {
-      lappend names {*}[marker_nets $category]
+      lappend names {*}[marker_nets $category [expr {$round * $dbu}]]
+    }
+  }
+  foreach name [lsort -unique [nets_near_markers]] {
+    if {[net_setup_slack $name] >= $ripup_guard} {
+      lappend names $name
     }
   }
   global_route -start_incremental
   set wires [take_off_wires $names]
   route_changes "violation round $round, wires of $wires nets taken off"
-  if {[router_violations] >= $before} {
-    break
-  }
 }
 
 # -----------------------------------------------------------------------------
