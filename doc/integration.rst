@@ -173,8 +173,8 @@ the eight SRAMs.
    =====  ========  =========  =================  ================================================
    tile   func      4.582 mW   ``tile.full``
    tile   shift     0.6075 mW  ``tile.ir_shift``  tile ``clk`` at 5 ns
-   top    func      128.5 mW   ``top.full``, R13  estimate, each tile at 4.582 mW
-   top    shift     111.2 mW   ``top.ir_shift``   estimate, each tile at 4.582 mW, ``clk`` running
+   top    func      128.5 mW   ``top.ir``, R18    estimate, each tile at 4.582 mW
+   top    shift     111.3 mW   ``top.ir_shift``   estimate, each tile at 4.582 mW, ``clk`` running
    =====  ========  =========  =================  ================================================
 
 The top's shift figure counts each tile at its functional power, and its
@@ -186,8 +186,8 @@ The block's static drop limit is 3% per rail at 1.25 times each workload's
 power, split inside the block between the tile and the top as the
 specification, section 13, gives. Drop in the chip's own package and bumps
 is outside that limit. The drop of each run and its map are given in the
-record Static IR Drop Results. The top's functional drop on VDD is 2.45% in
-run R13, over the top's 2.0%, and is an open item of the sign-off.
+record Static IR Drop Results. In run R18 the top's drop is 1.87% on VDD and
+1.42% on VSS in func, and 1.34% and 1.14% in shift, within the top's 2.0%.
 
 6 Hand-off views
 ================

@@ -56,4 +56,10 @@ the level, macros left out.
                (flow)
    R15  top    route, stopped       -90.5   -1,777.3  +4.8   8%        442     n/a       ``r14-channel-straps``
                (flow)
+   R16  top    route (flow)         +2.5    0         +0.2   n/a       20      7,113     ``r16-test-clock-and-fenced-leaves``
+   R16  top    ECO, unclosed        -32.6   n/a       +5.0   n/a       0       n/a       ``r16-test-clock-and-fenced-leaves``
+               (flow)
+   R17  top    route (flow)         +3.9    0         -28.4  n/a       13      7,111     ``r16-test-clock-and-fenced-leaves``
+   R18  top    route (flow)         +10.7   0         -1.2   n/a       4       6,850     ``r16-test-clock-and-fenced-leaves``
+   R18  top    ECO and sign-off     +23.2   0         +4.7   n/a       0       6,849     ``r16-test-clock-and-fenced-leaves``
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================

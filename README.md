@@ -8,19 +8,21 @@ hardened key-builder tiles, each with its own 64 x 256 profile SRAM, sit under
 one top with an AXI4-Lite slave, memory BIST and a staggered-phase scan
 controller. It is built in ASAP7 for 1.4 GHz at SS (0.63 V, 100 C).
 
-![Routed top: eight tiles in two columns, each SRAM beside its tile](runs/images/keygen_top_routed_r13.png)
+![Routed top: eight tiles in two columns, each SRAM beside its tile](runs/images/keygen_top_routed_r18.png)
 
-The picture is the routed top of run R13 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
+The picture is the routed top of run R18 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
 
 **The design is not signed off.** The tile gives SIGNOFF PASS on its final
-layout (rebuilt in R13, as in R07). The top's detailed route closes with no
-router violation (R11), and its whole sign-off (R13) passes setup and hold
-in every mode at SS and FF, routing, DRC, LVS, power, the testbench on RTL
-and netlists, coverage and mutants. It stays open on four classes: 118
-pins over the slew limit, the port skew of the `test_clk` phase divider,
-the functional drop (2.45% on VDD against the top's 2.0%) and the budget of
-`test_rst_n`, which the specification's limits do not give; two tool rows
-stay open as well. Every miss is listed in `signoff/pending` and below.
+layout (rebuilt in R13, as in R07). The top closes its detailed route with
+no router violation after its ECO stage (R18), and its whole sign-off passes
+setup and hold in every mode at SS and FF, clocks and port skew, the static
+drop in both workloads, routing, DRC, LVS, power, the testbench on RTL and
+netlists, coverage and mutants. It stays open on two classes: 31 pins over
+the slew limit, and the budget of `test_rst_n`, which the specification's
+limits do not give; two tool rows stay open as well. Of the project's own
+checks, flat timing misses setup by 9.44 ps inside tile 7 and the grid-only
+drop estimate at 1.25 times misses the top's share. Every miss is listed in
+`signoff/pending` and below.
 
 The RTL was frozen at commit 5fb7ef1. It changed after freeze for the word
 registers beside the SRAMs and the zone copies of the core reset (R10, with
@@ -32,7 +34,7 @@ um (5,105 um2), as derived in section 12.2 of the specification.
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-in run R13 on both levels. "Sign-off" figures come from the sign-off
+on the tile of run R13 and the top of run R18. "Sign-off" figures come from the sign-off
 command on the final layouts, "flow" figures from the layout flow's own
 timing, and "own" figures from the project's scripts.
 
@@ -40,22 +42,22 @@ timing, and "own" figures from the project's scripts.
 |---|---|---|---|---|
 | Throughput | 1.0 header a cycle, 1.34 Gpps | 1.0 a cycle at 1.4 GHz (1.40 Gpps), testbench | same | met |
 | Latency, west to east | fixed, at most 11 cycles | 3 edges in the tile | 7 cycles, every profile | met |
-| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | +7.5 ps func, +3.0 ps mbist (sign-off) | met |
-| Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | +3.5 ps at FF and +13.4 ps at SS, every mode (sign-off) | met |
-| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +455.8 ps (sign-off) | met |
-| Flat timing across the hierarchy | 0 ps or better | | final netlists with the routed SPEF of both levels: setup -9.44 ps at SS in func and mbist, inside tile 7; hold met at SS (+11.98 ps) and FF (+5.02 ps) in every mode; 4 unconstrained endpoints in shift (own) | top miss |
-| Routing | no violation, no open | 0 violations (sign-off) | 0 router violations, 0 opens, 0 shorts; DRC and LVS clean (sign-off) | met |
-| Slew, load, fanout | Liberty's limits | met (sign-off) | 118 pins over the slew limit at SS, 713 ps worst; load and fanout met (sign-off) | top miss |
-| Port registers' clock skew | 125 ps from the mean | met (sign-off) | `test_clk` phase divider 434 ps from the mean in shift at SS (sign-off) | top miss |
-| SLVT share | at most 28% of instances | 8.6% (own) | 7.2%, 3,454 of 47,648 (own) | met |
-| Hold buffers | under 7% of cell area | 4.53% (own) | 3.68%, 3,114 cells (own) | met |
-| Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 32.9% (own) | met |
+| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | +25.1 ps func, +23.2 ps mbist (sign-off) | met |
+| Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | +4.7 ps at FF and +7.0 ps at SS, every mode (sign-off) | met |
+| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +601.3 ps (sign-off) | met |
+| Flat timing across the hierarchy | 0 ps or better | | final netlists with the routed SPEF of both levels: setup -9.44 ps at SS in func and mbist, inside tile 7; hold met at SS (+7.38 ps) and FF (+5.10 ps) in every mode; 4 unconstrained endpoints in shift (own) | top miss |
+| Routing | no violation, no open | 0 violations (sign-off) | 0 router violations after the ECO stage, 0 opens, 0 shorts; DRC and LVS clean (sign-off) | met |
+| Slew, load, fanout | Liberty's limits | met (sign-off) | 31 pins over the slew limit at SS, 563 ps worst; load and fanout met (sign-off) | top miss |
+| Port registers' clock skew | 125 ps from the mean | met (sign-off) | met; `test_clk` phase divider 56 ps from the mean in shift at SS (sign-off) | met |
+| SLVT share | at most 28% of instances | 8.6% (own) | 10.1%, 4,875 of 48,056 (own) | met |
+| Hold buffers | under 7% of cell area | 4.53% (own) | 3.98%, 3,530 cells (own) | met |
+| Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 33.6% (own) | met |
 | Top channels | at most 12 um | | widest 11.95 um (own) | met |
-| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 2.45% VDD against 2.0% (VSS 1.81%), at clock leaf buffers of `config_access` in the gap; shift 1.74% VDD and 1.27% VSS (sign-off); grid alone at 1.25 x estimate 4.34% func and 4.13% shift on VDD against 2.5% (own) | top miss |
+| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.87% VDD and 1.42% VSS, shift 1.34% VDD and 1.14% VSS (sign-off); grid alone at 1.25 x estimate 4.34% func and 4.13% shift on VDD against 2.5% (own) | top miss (own) |
 | Scan chains | 40, balanced within 5% | 5 chains of 542 to 543 (own) | 40 chains of 735 to 738, 0.41% (own); all 40 shift in the final netlists, 1,606 `test_clk` edges (own) | met |
 | Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault fails only its SRAM (own) | met |
 | Known outputs after reset | no X on a control output | | none in 204 samples through reset release and idle, nor in the 1,647 of the whole run (own) | met |
-| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.5 mW func, 111.2 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
+| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.5 mW func, 111.3 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 28 of 30, 18 of 20 (sign-off) | met |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% (sign-off) | met |
 
@@ -127,27 +129,19 @@ shows its summary failing on made-up inputs.
 
 ## Open items
 
-- Slew at the top: 118 pins over the 320 ps limit at SS (713 ps worst), the
-  R2 field bits of banks 2 and 3. Their nets run 250 to 357 um from buffers
-  that placement put in the middle row channel at x = 100 to 127 um, west of
-  the gap where the branches to the two banks part. A buffer at the branch
-  point would stand in the global route's most crowded spot (145%, R11),
-  and the ECO's slew repair of such nets broke the closed route (R11), so
-  no fix has been run.
-- The `test_clk` phase divider is clocked 434 ps from the mean `test_clk`
-  arrival of the port registers, against 125 ps, in shift at SS. The shift
-  trees that set that mean hang from the divider's own output, so a later
-  divider clock moves them and the mean with it.
-- The top's functional drop is 2.45% on VDD against its 2.0% (VSS 1.81%),
-  at the clock leaf buffers of `config_access` in the gap at (173.2,
-  101.3) um, on a row end 3.7 um from the nearest M5 strap. Two trials with
-  one more strap pair at the channels' row ends (R14, R15) brought the
-  grid-only estimate at 1.25 times down to 2.47% and 2.81%, but neither
-  route closed (30 and 442 router violations), so R13 stays the layout of
-  record. The
-  shift drop passes (1.74% VDD, 1.27% VSS, 111.2 mW). Shift drops are run
-  with the commands in the comments of `signoff/keygen_tile.toml` and
-  `signoff/keygen_top.toml`.
+- Slew at the top: 31 pins over the 320 ps limit at SS (563 ps worst).
+  The five worst that were traced are on nets whose last stretch crosses an
+  east tile, where no repeater can stand (the west tiles' keys on their way
+  to `key_egress`, field bits into tile 4), or on field bits of banks 2 and
+  3 from the middle row channel. The ECO's slew repair of such nets broke
+  the closed route (R11), so no fix has been run since. In R13 the count
+  was 118 (713 ps).
+- The `test_clk` port skew and the top's drop were closed in R18 (run
+  record R16 to R18): the channel flops now hang from the divider's own
+  clock net (56 ps from the mean against 125 ps), and the leaf clock
+  buffers of fenced registers stand inside their fences, which took the
+  functional drop from 2.45% to 1.87% on VDD. Earlier trials with a strap
+  pair at the channels' row ends (R14, R15) did not route.
 - The grid-only drop run at 1.25 times the estimate gives 4.34% on VDD
   and 3.15% on VSS in func, and 4.13% and 2.96% in shift, against the top's
   2.5% (`make grid-ir-top grid-ir-shift-top`, R13 floorplan). Its estimate
@@ -172,10 +166,9 @@ shows its summary failing on made-up inputs.
 - `make signoff` ran through once on the R13 build, with the stages up to
   date rather than from a clean checkout: SIGNOFF PASS for the tile,
   SIGNOFF OPEN for the top, every own check passed or listed (14 of 14).
-  `make views` and `make check-views-package` pass on the same build. No
-  release has been marked, because the top is not signed off.
+  `make views` and `make check-views-package` pass on the same build.
 - Mutants at the top: the draw has 30 in all and 20 in control logic, with
-  bars of 85% and 70%, and R13 catches 28 and 18. The four survivors change
+  bars of 85% and 70%, and R18 catches 28 and 18. The four survivors change
   nothing that the interface specification defines at the ports:
   - `!acknowledge` stuck at 1 in the AXI write start: in the functional mode
     the acknowledge always falls one core cycle after the request, before
