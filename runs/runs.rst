@@ -62,4 +62,6 @@ the level, macros left out.
    R17  top    route (flow)         +3.9    0         -28.4  n/a       13      7,111     ``r16-test-clock-and-fenced-leaves``
    R18  top    route (flow)         +10.7   0         -1.2   n/a       4       6,850     ``r16-test-clock-and-fenced-leaves``
    R18  top    ECO and sign-off     +23.2   0         +4.7   n/a       0       6,849     ``r16-test-clock-and-fenced-leaves``
+   R19  both   release, clean       +23.2   0         +4.7   n/a       0       6,849     ``r19-release-1.0``
+               checkout, sign-off                                              (top)
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================

@@ -24,6 +24,14 @@ checks, flat timing misses setup by 9.44 ps inside tile 7 and the grid-only
 drop estimate at 1.25 times misses the top's share. Every miss is listed in
 `signoff/pending` and below.
 
+**Release 1.0 is commit 51fd170**, tagged `release-1.0`. `make signoff`
+ran from a clean clone of it with an empty build folder (run R19): SIGNOFF
+PASS for the tile, SIGNOFF OPEN for the top with every open item listed, and
+every own check passed or listed (14 of 14). `make views` and `make
+check-views-package` passed in the same clone. Under `signoff run
+--release`, which fails on any open item, the tile passes and the top
+fails on the items listed below. The release is not signed off.
+
 The RTL was frozen at commit 5fb7ef1. It changed after freeze for the word
 registers beside the SRAMs and the zone copies of the core reset (R10, with
 reasons in the design review, section 4); the last commit that changed
@@ -34,7 +42,8 @@ um (5,105 um2), as derived in section 12.2 of the specification.
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-on the tile of run R13 and the top of run R18. "Sign-off" figures come from the sign-off
+in the release run R19, which rebuilt both levels from a clean checkout and
+reproduced the tile of R13 and the top of R18. "Sign-off" figures come from the sign-off
 command on the final layouts, "flow" figures from the layout flow's own
 timing, and "own" figures from the project's scripts.
 
@@ -53,11 +62,11 @@ timing, and "own" figures from the project's scripts.
 | Hold buffers | under 7% of cell area | 4.53% (own) | 3.98%, 3,530 cells (own) | met |
 | Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 33.6% (own) | met |
 | Top channels | at most 12 um | | widest 11.95 um (own) | met |
-| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.87% VDD and 1.42% VSS, shift 1.34% VDD and 1.14% VSS (sign-off); grid alone at 1.25 x estimate 4.34% func and 4.13% shift on VDD against 2.5% (own) | top miss (own) |
+| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.87% VDD and 1.42% VSS (sign-off); shift 1.34% VDD and 1.14% VSS (sign-off, R18 layout, shift workload run); grid alone at 1.25 x estimate 4.34% func and 4.13% shift on VDD against 2.5% (own) | top miss (own) |
 | Scan chains | 40, balanced within 5% | 5 chains of 542 to 543 (own) | 40 chains of 735 to 738, 0.41% (own); all 40 shift in the final netlists, 1,606 `test_clk` edges (own) | met |
 | Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault fails only its SRAM (own) | met |
 | Known outputs after reset | no X on a control output | | none in 204 samples through reset release and idle, nor in the 1,647 of the whole run (own) | met |
-| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.5 mW func, 111.3 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
+| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.5 mW func, 111.3 mW shift (R18 layout), tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 28 of 30, 18 of 20 (sign-off) | met |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% (sign-off) | met |
 
@@ -163,10 +172,6 @@ shows its summary failing on made-up inputs.
   RTL would take the tiles' chains off the top's chains, which the plan
   runs through the tiles, so none was built. The scan shift simulation of
   the final netlists and the equivalence tool's proof of the top stand in.
-- `make signoff` ran through once on the R13 build, with the stages up to
-  date rather than from a clean checkout: SIGNOFF PASS for the tile,
-  SIGNOFF OPEN for the top, every own check passed or listed (14 of 14).
-  `make views` and `make check-views-package` pass on the same build.
 - Mutants at the top: the draw has 30 in all and 20 in control logic, with
   bars of 85% and 70%, and R18 catches 28 and 18. The four survivors change
   nothing that the interface specification defines at the ports:
@@ -187,6 +192,11 @@ shows its summary failing on made-up inputs.
     a fail bit after it.
 - The locked limits give `test_rst_n` no budget in shift; the constraints
   time its release at the pin against the falling `test_clk` edge.
+- Builds with fewer than eight tiles: the top floorplan places exactly eight
+  tiles and SRAMs, so a build with 5 to 7 tiles stops there
+  (`floorplan/tiles-5-7`), and on a trial netlist at six tiles the chains
+  miss the 5% balance with a spread of 5.49% (`scan/tiles-6/balance`). Only
+  eight tiles are built.
 - The equivalence tool (see `tools/`) proves the tile's and the top's final
   netlists equal to the RTL in functional mode. For the top, the 40 tile
   `scan_in` pins that the scan stitch drives are tied low in the netlist copy,
