@@ -64,4 +64,6 @@ the level, macros left out.
    R18  top    ECO and sign-off     +23.2   0         +4.7   n/a       0       6,849     ``r16-test-clock-and-fenced-leaves``
    R19  both   release, clean       +23.2   0         +4.7   n/a       0       6,849     ``r19-release-1.0``
                checkout, sign-off                                              (top)
+   R20  top    ECO with repeaters,  -152.5  n/a       +5.1   n/a       62      n/a       ``r20-slew-repeaters-and-flat-timing``
+               stopped (flow)
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================

@@ -11,7 +11,9 @@
 # ECO_REMOVE (cells to remove, one a line), ECO_DONT_USE, ECO_HOLD_MARGIN
 # (ps), ECO_HOLD_HOOK (optional script that repairs hold in place of the
 # plain repair_timing), ECO_REPAIR (0 leaves the repair out),
-# ECO_SLEW_SETUP_GUARD (ps), ECO_ROUTE_ITERATIONS,
+# ECO_SLEW_SETUP_GUARD (ps), ECO_SLEW_REPEATERS (0 leaves the repeaters
+# out), ECO_SLEW_REPEATER (cell), ECO_SLEW_REPEATER_GUARD (ps),
+# ECO_ROUTE_ITERATIONS,
 # ECO_MIN_LAYER, ECO_MAX_LAYER, ECO_SWAP_SETUP and ECO_SWAP_HOLD (ps, the
 # slack that the threshold-voltage swaps aim at), ECO_SWAP_SETUP_GUARD and
 # ECO_SWAP_HOLD_GUARD (ps, the slack a swap must find on the other side).
@@ -455,6 +457,77 @@ foreach line [split $text "\n"] {
 puts "eco: $twins delay cells over their load limit given a twin ([step_time])"
 
 # -----------------------------------------------------------------------------
+# Repeaters on nets over the slew limit
+# -----------------------------------------------------------------------------
+# On the R18 route the nets over the limit are wires of 130 to 290 um with
+# one or two loads, on paths with 78 ps of setup slack or more. Each load
+# over the limit gets a repeater halfway from its driver, so that each half
+# is some 150 um at most. Loads on paths with less setup slack than
+# ECO_SLEW_REPEATER_GUARD (ps) are left and listed. With ECO_SLEW_REPEATERS
+# at 0 the step is left out.
+set repeater_nets {}
+if {$::env(ECO_SLEW_REPEATERS)} {
+  proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  }
+
+  with_output_to_variable text {
+    report_check_types -max_slew -violators
+  }
+  set loads {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      lappend loads $name
+    }
+  }
+
+  set repeaters 0
+  set left {}
+  foreach name [lsort -unique $loads] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack < $::env(ECO_SLEW_REPEATER_GUARD)} {
+      lappend left "$name ($slack ps)"
+      continue
+    }
+    # The database keeps the netlist's escapes in its names, the timer not
+    set net_name [get_full_name [get_nets -of_objects $pin]]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\[ \\\[ \] \\\]} $net_name]]
+    }
+    set driver ""
+    set load ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        set full "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {$full eq $name} {
+          set load $iterm
+        }
+      }
+    }
+    if {$driver eq "" || $load eq ""} {
+      lappend left "$name (driver or load not found)"
+      continue
+    }
+    lassign [pin_center $driver] x0 y0
+    lassign [pin_center $load] x1 y1
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $::env(ECO_SLEW_REPEATER) \
+      -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+      -buffer_name slew_eco -net_name slew_eco_net]
+    lappend repeater_nets [$net getName]
+    incr repeaters
+  }
+  puts "eco: $repeaters repeaters on loads over the slew limit; [llength $left] left: [join $left {, }] ([step_time])"
+}
+
+# -----------------------------------------------------------------------------
 # 4. Legalize the repairs, fill, route
 # -----------------------------------------------------------------------------
 lassign [legalize_changes $repaired] count nets
@@ -462,7 +535,7 @@ if {[llength $fillers] > 0} {
   filler_placement $fillers
 }
 global_connect
-set wires [take_off_wires [concat $nets $twin_nets]]
+set wires [take_off_wires [concat $nets $twin_nets $repeater_nets]]
 puts "eco: legalized $count new and resized cells, fillers back; wires of $wires nets taken off ([step_time])"
 if {$count > 0 || $wires > 0} {
   route_changes "repairs routed"

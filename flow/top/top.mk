@@ -187,6 +187,15 @@ TOP_ECO_SLEW_GUARD  := 150
 # removal of hold cells and the scan_out port buffers routed clean.
 TOP_ECO_REPAIR      := 0
 
+# Loads over the slew limit can get a repeater halfway from their driver
+# where their paths have TOP_ECO_SLEW_REPEATER_GUARD ps of setup slack. The
+# step is left out: on R20 its 34 repeaters routed with 36 router
+# violations, and the next round, which took the wires of their neighbours
+# off as well, left 28 and cost 163 ps of setup.
+TOP_ECO_SLEW_REPEATERS      := 0
+TOP_ECO_SLEW_REPEATER       := BUFx6f_ASAP7_75t_L
+TOP_ECO_SLEW_REPEATER_GUARD := 60
+
 # Threshold-voltage swaps aim at these slacks, in ps: 15 ps above zero,
 # since sign-off read the R11 top up to 9 ps below the ECO's own timing.
 # A swap to SLVT must leave 20 ps of hold, one to RVT 60 ps of setup.

@@ -20,7 +20,7 @@ drop in both workloads, routing, DRC, LVS, power, the testbench on RTL and
 netlists, coverage and mutants. It stays open on two classes: 31 pins over
 the slew limit, and the budget of `test_rst_n`, which the specification's
 limits do not give; two tool rows stay open as well. Of the project's own
-checks, flat timing misses setup by 9.44 ps inside tile 7 and the grid-only
+checks, flat timing misses setup by 9.44 ps inside the tiles and the grid-only
 drop estimate at 1.25 times misses the top's share. Every miss is listed in
 `signoff/pending` and below.
 
@@ -54,7 +54,7 @@ timing, and "own" figures from the project's scripts.
 | Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | +25.1 ps func, +23.2 ps mbist (sign-off) | met |
 | Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | +4.7 ps at FF and +7.0 ps at SS, every mode (sign-off) | met |
 | Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +601.3 ps (sign-off) | met |
-| Flat timing across the hierarchy | 0 ps or better | | final netlists with the routed SPEF of both levels: setup -9.44 ps at SS in func and mbist, inside tile 7; hold met at SS (+7.38 ps) and FF (+5.10 ps) in every mode; 4 unconstrained endpoints in shift (own) | top miss |
+| Flat timing across the hierarchy | 0 ps or better | | final netlists with the routed SPEF of both levels: setup -9.44 ps at SS in func and mbist, on one path inside the tiles; hold met at SS (+7.38 ps) and FF (+5.10 ps) in every mode; 4 unconstrained endpoints in shift (own) | top miss |
 | Routing | no violation, no open | 0 violations (sign-off) | 0 router violations after the ECO stage, 0 opens, 0 shorts; DRC and LVS clean (sign-off) | met |
 | Slew, load, fanout | Liberty's limits | met (sign-off) | 31 pins over the slew limit at SS, 563 ps worst; load and fanout met (sign-off) | top miss |
 | Port registers' clock skew | 125 ps from the mean | met (sign-off) | met; `test_clk` phase divider 56 ps from the mean in shift at SS (sign-off) | met |
@@ -139,12 +139,13 @@ shows its summary failing on made-up inputs.
 ## Open items
 
 - Slew at the top: 31 pins over the 320 ps limit at SS (563 ps worst).
-  The five worst that were traced are on nets whose last stretch crosses an
-  east tile, where no repeater can stand (the west tiles' keys on their way
-  to `key_egress`, field bits into tile 4), or on field bits of banks 2 and
-  3 from the middle row channel. The ECO's slew repair of such nets broke
-  the closed route (R11), so no fix has been run since. In R13 the count
-  was 118 (713 ps).
+  Each is a single wire of 130 to 290 um, and those traced run up to three
+  times their Manhattan length, round the crowded channel west of tile 4
+  and back over tiles 4 and 5 on M7 (R20). Two ECO attempts added cells on
+  the closed route and left router violations that their rounds did not
+  close: the slew repair of R11, and repeaters halfway on 34 loads in R20.
+  The next attempt belongs before detailed routing. In R13 the count was
+  118 (713 ps).
 - The `test_clk` port skew and the top's drop were closed in R18 (run
   record R16 to R18): the channel flops now hang from the divider's own
   clock net (56 ps from the mean against 125 ps), and the leaf clock
@@ -157,12 +158,11 @@ shows its summary failing on made-up inputs.
   puts 15 mW in a tile against the 4.58 mW that the tile's sign-off
   measures, and the worst drop lies in the SRAM-to-tile channel of tile 0.
 - Flat timing of both final netlists with their routed SPEF misses setup
-  by 9.44 ps at SS in func and mbist on a path inside tile 7
-  (`u_config...value[5]` to `key_data[215]`). Timed flat, with the top's
-  tree and derate ahead of the tile's, the capture register's clock comes
-  19 ps before the launch register's after pessimism removal, while the
-  tile's own sign-off reads +21.7 ps at its worst path. The path was not
-  timed alone in the tile.
+  by 9.44 ps at SS in func and mbist on one path in tiles 2, 3, 4 and 7
+  (`u_config...value[5]` to `key_data[215]`), which the tile alone times
+  at +21.7 ps. The clock sides agree after pessimism removal. Four stages
+  of the data path read 6 to 10 ps above the delay calculator's own values
+  for their arcs in the same session, and the cause was not found (R20).
   In shift the four flops of the core and AXI reset synchronizers, whose
   clocks are held at 0 there, have no constraint.
 - The sign-off's `equiv` and `rtl` checks of the top fail on the 40 tile
