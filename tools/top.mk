@@ -109,6 +109,14 @@ $(TOP_BUILD)/ir/grid_ir.%.log:
 	mv $@.tmp $@
 	@grep "grid_ir:" $@
 
+$(TOP_BUILD)/ir/final_ir.%.log:
+	@mkdir -p $(TOP_BUILD)/ir/final
+	IR_ODB=$(TOP_RESULTS)/6_final.odb IR_LOC=$(TOP_BUILD)/ir IR_OUT=$(TOP_BUILD)/ir/final IR_WORKLOAD=$* \
+	IR_POWER=$(TOP_IR_POWER_$*) IR_TILE_POWER=$(TOP_IR_TILE_POWER) IR_MACRO_MW="$(TOP_IR_MACRO_MW)" \
+	$(LAYPNR) -threads $(THREADS) -exit flow/top/final_ir.tcl > $@.tmp 2>&1 || (grep -E "final_ir:|Error" $@.tmp; exit 1)
+	mv $@.tmp $@
+	@grep "final_ir:" $@
+
 $(TOP_BUILD)/stamps/place:
 	@mkdir -p $(@D) $(TOP_REPORTS)
 	$(TOP_FLOW) do-place
