@@ -828,8 +828,13 @@ Table 14 gives.
 The top's share is the larger one because its mesh carries every tile's
 current. The peak workload is the sustained run with random fields and every
 tile keying, and the shift workload is the chain simulation with random data.
-Each SRAM counts 5 mW. The grid-only drop run, at 1.25 times the estimated
-200 mW, gave 2.10% on VDD and 2.47% on VSS against the top's share of 2.5%.
+Each SRAM counts 5 mW. Two of the project's own checks hold the top to its
+2.5% at 1.25 times. The first runs on the floorplan's grid alone, with the
+first estimate of section 14 spread over the rows. The second runs on the
+final layout, with each instance at 1.25 times the power that the
+sign-off's power check finds for it in the workload, each tile at its own
+run's power and each SRAM at its Liberty power plus 5 mW, as the sign-off
+counts them.
 
 14 Budgets
 ==========

@@ -1,6 +1,6 @@
-==========================================
-R20 Slew repeaters in the ECO, flat timing
-==========================================
+=========================================================
+R20 Slew repeaters in the ECO, flat timing, final drop
+=========================================================
 
 This run took up two open items of the R18 layout on a rebuild of commit
 94addb3 on a new machine: the 31 slew pins of the top's sign-off, with
@@ -8,7 +8,9 @@ repeaters added by the ECO stage, and the flat-timing setup miss inside the
 tiles, by timing its path alone and flat. The rebuild from an empty build
 folder printed the ECO lines of R18 and the same flat-timing figures, so it
 reproduces the layout of record. Neither item was closed, and the layout of
-record stays R18.
+record stays R18. The run also added the project's own drop check of the
+final layout at 1.25 times its power (section 4), and ran the whole
+sign-off of both levels on the R18 rebuild (section 5).
 
 1 Slew misses on the routed top
 ===============================
@@ -115,9 +117,85 @@ same netlists and SPEF read +17.3 ps setup and -26.2 ps hold, with the
 its parasitic annotation was not checked, so those figures are not used.
 The ``flat-timing/top`` row stays open with this finding.
 
-4 Not done
+4 Drop of the final layout at 1.25 times
+========================================
+
+The project's grid-only drop check runs on the floorplan with the first
+power estimate, which puts 15 mW in a tile and spreads the top's 40 mW by
+register count. A trial of that check with the sign-off's figures in place
+of the estimate (4.582 mW a tile, 51.8 mW of top logic) read 5.30% on VDD
+at the word register zone beside SRAM 0, since the register count gives
+each word register zone 4.9 mW in its 12 um channel. That zone weighting,
+not the totals, sets the estimate's worst drop, so the trial was not kept.
+
+``flow/top/final_ir.tcl`` now runs on the final layout instead: each
+instance takes 1.25 times the power in the sign-off's
+``power/instances.tsv`` of the workload, each tile the sum of the tile's own
+table and each SRAM 5 mW more, so that the totals equal the sign-off's
+(128.5 mW func, 111.3 mW shift). The shift table comes from a sign-off run
+``--only power`` in the shift workload. The grid-only check stays as it
+was, listed. The new check's lines:
+
+.. code-block:: text
+
+   final_ir: func workload, 128.5 mW, 160.6 mW at 1.25 times, tile 4.582 mW, 141522 instances with power, 0 without, 0 table rows without an instance
+   final_ir: VDD worst drop 21.02 mV, 3.34% of 0.63 V (limit 2.5%), at _40066_ (172.5300, 101.2500)
+   final_ir: VSS worst drop 17.11 mV, 2.72% of 0.63 V (limit 2.5%), at clkbuf_leaf_45__12158_ (53.8920, 227.3400)
+   final_ir: FAIL
+   final_ir: shift workload, 111.3 mW, 139.1 mW at 1.25 times, tile 4.582 mW, 141522 instances with power, 0 without, 0 table rows without an instance
+   final_ir: VDD worst drop 15.07 mV, 2.39% of 0.63 V (limit 2.5%), at _40066_ (172.5300, 101.2500)
+   final_ir: VSS worst drop 12.69 mV, 2.01% of 0.63 V (limit 2.5%), at clkbuf_leaf_45__12158_ (53.8920, 227.3400)
+   final_ir: PASS
+
+The worst cells are the sign-off's. Table 3 sets the two analyses side by
+side at the same current.
+
+.. table:: Table 3. Functional drop at the same cells, sign-off against own
+
+   ====  ==========================  ================  ================  =====
+   rail  cell                        sign-off, 1.0 x   own, 1.25 x       ratio
+   ====  ==========================  ================  ================  =====
+   VDD   ``_40066_``                 13.1 mV (1.87%)   21.02 mV (3.34%)  1.28
+   VSS   ``clkbuf_leaf_45__12158_``  9.95 mV (1.42%)   17.11 mV (2.72%)  1.38
+   ====  ==========================  ================  ================  =====
+
+The ratio column divides the own drop by 1.25 before comparing. The
+sign-off takes the kit's layer resistances, and this analysis the
+database's, which were not compared, so the difference is not explained.
+By the sign-off's figures the functional drop at 1.25 times is 2.33% on
+VDD, within 2.5%, but the own check fails and stays listed as
+``final-ir/top``. Three times the shift table (``make final-ir-bad``)
+makes the shift check fail.
+
+5 Sign-off of the rebuild
+=========================
+
+The layout is R18's (``images/keygen_top_routed_r18.png``).
+The whole sign-off of the tile and then of the top ran on the rebuild of
+the R18 layout, with the tile's run beside the top's. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS keygen_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN keygen_top (not signed off): 26 passed; open: equiv, rtl, electrical, sdc;
+                not applicable: frozen, antenna, rebuilt, faults
+
+The top's figures equal R19's: setup +23.2 ps (mbist, SS), hold +4.7 ps
+(FF), 128.45 mW, drop 1.8674% on VDD. The four open checks fail on their
+listed rows. ``equiv`` and ``rtl`` still fail on the 40 tile ``scan_in``
+pins (``40 of 8528 macro inputs differ``), with signoff 1.6d as before:
+
+.. code-block:: text
+
+   fail macros: 40 of 8528 macro inputs differ from the synthesised netlist: g_tile[7].u_tile/scan_in[0], ...
+   fail slew/func/SS: 31 pins over; worst rebuffer4622/A 0.5634 ns (at most 0.32), rebuffer3646/A 0.525 ns ...
+   fail input_delay/shift: test_rst_n: no [[timing.port]] gives input_ns (the SDC has [-0.1067, 0.3933] ns ...
+
+6 Not done
 ==========
 
-No sign-off ran on the repeater layout, and no whole sign-off ran in this
-session. The grid-only drop estimate and the tool rows were not changed:
-the sign-off command is still version 1.6d.
+No sign-off ran on the repeater layout. ``make signoff`` was not run from a
+clean checkout in this session, so release 1.0 stays the record of R19.
+The other own checks (scan shift, BIST, four-state, figures, chains) were
+not run again on this rebuild, whose ECO lines and sign-off figures equal
+R18's.

@@ -66,4 +66,6 @@ the level, macros left out.
                checkout, sign-off                                              (top)
    R20  top    ECO with repeaters,  -152.5  n/a       +5.1   n/a       62      n/a       ``r20-slew-repeaters-and-flat-timing``
                stopped (flow)
+   R20  both   rebuild of R18,      +23.2   0         +4.7   n/a       0       6,849     ``r20-slew-repeaters-and-flat-timing``
+               sign-off                                                        (top)
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================

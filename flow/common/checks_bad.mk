@@ -287,3 +287,17 @@ checks-bad-flow-slack:
 	python3 scripts/check_flow_slack.py signoff/pending \
 	  top:eco-func:$(CHECKS_BAD_DIR)/flow_slack.func.rpt > $(CHECKS_BAD_DIR)/flow_slack.setup.log 2>&1; \
 	  $(call checks_bad_expect,flow-slack,$(CHECKS_BAD_DIR)/flow_slack.setup.log,^FAIL flow/top/eco-func/setup)
+
+# Drop of the final layout with three times the shift power
+# The table comes from the sign-off's power run of the shift workload, so
+# the case runs outside CI, after make final-ir-shift-top.
+.PHONY: final-ir-bad
+final-ir-bad: TOP_IR_POWER_bad = $(CHECKS_BAD_DIR)/final_ir.power.tsv
+final-ir-bad:
+	@mkdir -p $(CHECKS_BAD_DIR) && rm -f $(CHECKS_BAD_DIR)/final_ir.* $(TOP_BUILD)/ir/final_ir.bad.log
+	@$(call checks_bad_inputs,final-ir,$(TOP_IR_POWER_shift) $(TOP_RESULTS)/6_final.odb)
+	awk -F '\t' 'BEGIN { OFS = "\t" } NR == 1 { for (i = 1; i <= NF; i++) if ($$i == "total_w") column = i; print; next } \
+	  { $$column = $$column * 3; print }' $(TOP_IR_POWER_shift) > $(TOP_IR_POWER_bad)
+	$(MAKE) --no-print-directory $(TOP_BUILD)/ir/final_ir.bad.log TOP_IR_POWER_bad=$(TOP_IR_POWER_bad) \
+	  > $(CHECKS_BAD_DIR)/final_ir.log 2>&1; \
+	  $(call checks_bad_expect,final-ir,$(CHECKS_BAD_DIR)/final_ir.log,^final_ir: FAIL)

@@ -28,7 +28,18 @@ SIGNOFF_CHECKS := scan-sim/tile=scan-sim-tile           \
                   chains/tile=check-chains-tile         \
                   chains/top=check-chains-top           \
                   grid-ir/top=grid-ir-top               \
-                  grid-ir-shift/top=grid-ir-shift-top
+                  grid-ir-shift/top=grid-ir-shift-top   \
+                  final-ir/top=final-ir-top             \
+                  final-ir-shift/top=final-ir-shift-top
+
+# Instance power of the top in the shift workload, for final-ir-shift-top.
+# Each tile counts with its own run, which must stand beside it.
+.PHONY: top-power-shift
+top-power-shift:
+	rm -rf $(SIGNOFF_OUT)/$(TOP_TOP).power_shift
+	-signoff run signoff/$(TOP_TOP).toml --only power -D power_run=test=shift -D power_mode=shift \
+	  -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP_TOP).power_shift > $(SIGNOFF_OUT)/$(TOP_TOP).power_shift.log 2>&1
+	@tail -1 $(SIGNOFF_OUT)/$(TOP_TOP).power_shift.log
 
 signoff_key    = $(word 1,$(subst =, ,$(1)))
 signoff_target = $(word 2,$(subst =, ,$(1)))

@@ -106,6 +106,30 @@ grid-ir-shift-top: $(TOP_BUILD)/ir/grid_ir.shift.log
 $(TOP_BUILD)/ir/grid_ir.func.log $(TOP_BUILD)/ir/grid_ir.shift.log: \
   $(TOP_BUILD)/stamps/floorplan flow/top/bumps.toml flow/top/grid_ir.tcl flow/top/wire_rc.tcl
 
+# Drop of the final layout at 1.25 times the power that the sign-off's power
+# check finds for each instance of the workload. The functional table comes
+# from the top's whole sign-off run, the shift table from a power run of its
+# own in the shift workload (flow/common/signoff.mk). The targets are always
+# run again, since the tables lie outside the build's stamps.
+TOP_IR_POWER_func  := build/signoff/$(TOP_TOP)/power/instances.tsv
+TOP_IR_POWER_shift := build/signoff/$(TOP_TOP).power_shift/power/instances.tsv
+
+# The sign-off's table gives each tile no power and each SRAM its Liberty
+# power alone. Its total adds the tile's own run and the specification's
+# 5 mW an SRAM, and so does the check.
+TOP_IR_TILE_POWER := build/signoff/$(TILE_TOP)/power/instances.tsv
+TOP_IR_MACRO_MW   := fakeram7_64x256=5.0
+
+.PHONY: final-ir-top final-ir-shift-top
+final-ir-top:
+	rm -f $(TOP_BUILD)/ir/final_ir.func.log
+	$(MAKE) --no-print-directory $(TOP_BUILD)/ir/final_ir.func.log
+final-ir-shift-top: top-power-shift
+	rm -f $(TOP_BUILD)/ir/final_ir.shift.log
+	$(MAKE) --no-print-directory $(TOP_BUILD)/ir/final_ir.shift.log
+
+$(TOP_BUILD)/ir/final_ir.func.log $(TOP_BUILD)/ir/final_ir.shift.log: flow/top/bumps.toml flow/top/final_ir.tcl
+
 # =============================================================================
 # Placement
 # =============================================================================

@@ -20,9 +20,10 @@ drop in both workloads, routing, DRC, LVS, power, the testbench on RTL and
 netlists, coverage and mutants. It stays open on two classes: 31 pins over
 the slew limit, and the budget of `test_rst_n`, which the specification's
 limits do not give; two tool rows stay open as well. Of the project's own
-checks, flat timing misses setup by 9.44 ps inside the tiles and the grid-only
-drop estimate at 1.25 times misses the top's share. Every miss is listed in
-`signoff/pending` and below.
+checks, flat timing misses setup by 9.44 ps inside the tiles, and both the
+grid-only drop estimate and the project's own drop analysis of the final
+layout at 1.25 times the functional power miss the top's share. Every miss
+is listed in `signoff/pending` and below.
 
 **Release 1.0 is commit 51fd170**, tagged `release-1.0`. `make signoff`
 ran from a clean clone of it with an empty build folder (run R19): SIGNOFF
@@ -62,7 +63,7 @@ timing, and "own" figures from the project's scripts.
 | Hold buffers | under 7% of cell area | 4.53% (own) | 3.98%, 3,530 cells (own) | met |
 | Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 33.6% (own) | met |
 | Top channels | at most 12 um | | widest 11.95 um (own) | met |
-| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.87% VDD and 1.42% VSS (sign-off); shift 1.34% VDD and 1.14% VSS (sign-off, R18 layout, shift workload run); grid alone at 1.25 x estimate 4.34% func and 4.13% shift on VDD against 2.5% (own) | top miss (own) |
+| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.87% VDD and 1.42% VSS (sign-off); shift 1.34% VDD and 1.14% VSS (sign-off, R18 layout, shift workload run); grid alone at 1.25 x estimate 4.34% func and 4.13% shift on VDD against 2.5% (own); final layout at 1.25 x the sign-off's instance power 3.34% VDD and 2.72% VSS func, 2.39% and 2.01% shift, against 2.5% (own, R20) | top miss (own) |
 | Scan chains | 40, balanced within 5% | 5 chains of 542 to 543 (own) | 40 chains of 735 to 738, 0.41% (own); all 40 shift in the final netlists, 1,606 `test_clk` edges (own) | met |
 | Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault fails only its SRAM (own) | met |
 | Known outputs after reset | no X on a control output | | none in 204 samples through reset release and idle, nor in the 1,647 of the whole run (own) | met |
@@ -93,7 +94,9 @@ and the project's own checks of the final netlists: `make scan-sim-tile
 scan-sim-top` (scan shift through every chain), `make bist-sim` (memory BIST
 of each SRAM), `make xcheck-sim` (no unknown control output after reset) and
 `make flat-timing` (top and tile netlists timed as one design, with the
-routed SPEF of each level). `make scan-description` writes the scan description for test
+routed SPEF of each level). `make final-ir-top final-ir-shift-top` give
+the final layout's drop at 1.25 times the power that the sign-off finds for
+each instance, after the top's whole sign-off. `make scan-description` writes the scan description for test
 from the final netlists, which is committed as `doc/scan_chains.txt`, and
 `make check-scan-description` fails when the committed copy differs. `make
 views` writes the hand-off views of both levels under `build/views/` from
@@ -104,7 +107,8 @@ of the sign-off's functional and shift runs of both levels, found under DIR
 (`build/signoff` by default), into `runs/images/`, and `runs/ir-results.rst`
 gives the figures. Each of these has a target that must fail on a damaged input:
 `scan-sim-bad`, `bist-sim-fault`, `xcheck-sim-bad`, `flat-timing-bad`,
-`scan-description-bad`, `views-bad`, `drop-map-bad` and `checks-bad`. Each stage saves its
+`scan-description-bad`, `views-bad`, `drop-map-bad`, `final-ir-bad` and
+`checks-bad`. Each stage saves its
 database under `build/` and is redone when the content of its inputs changes.
 `signoff run signoff/keygen_tile.toml` and `signoff run signoff/keygen_top.toml`
 run the whole sign-off of each level; only SIGNOFF PASS is signed off.
@@ -112,7 +116,9 @@ run the whole sign-off of each level; only SIGNOFF PASS is signed off.
 `make signoff` builds every stage of both levels in order, the top's ECO
 stage included, and stops at the first stage that fails. It then runs the
 whole sign-off of the tile and of the top, and every own check above with
-the cell figures, channels, chains and the grid-only drop, and prints one
+the cell figures, channels, chains, the grid-only drop and the final
+layout's drop at 1.25 times (after a power run of the top in the shift
+workload), and prints one
 line for each with its log under `build/signoff/`. It fails unless each
 verdict is SIGNOFF PASS or SIGNOFF OPEN and each own check passes or has its
 key (such as `flat-timing/top`, listed in `flow/common/signoff.mk`) in
@@ -157,6 +163,13 @@ shows its summary failing on made-up inputs.
   2.5% (`make grid-ir-top grid-ir-shift-top`, R13 floorplan). Its estimate
   puts 15 mW in a tile against the 4.58 mW that the tile's sign-off
   measures, and the worst drop lies in the SRAM-to-tile channel of tile 0.
+- The project's own drop analysis of the final layout, at 1.25 times the
+  power that the sign-off finds for each instance (`make final-ir-top
+  final-ir-shift-top`, R20), gives 3.34% on VDD and 2.72% on VSS in func
+  against 2.5%, and 2.39% and 2.01% in shift, which pass. At the same cells
+  the sign-off's check reads 1.87% and 1.42% at workload power, 2.33% and
+  1.78% at 1.25 times, so the two analyses differ by 28% and 38% at the same
+  current. Their layer resistances were not compared.
 - Flat timing of both final netlists with their routed SPEF misses setup
   by 9.44 ps at SS in func and mbist on one path in tiles 2, 3, 4 and 7
   (`u_config...value[5]` to `key_data[215]`), which the tile alone times
