@@ -188,6 +188,12 @@ specification, section 13, gives. Drop in the chip's own package and bumps
 is outside that limit. The drop of each run and its map are given in the
 record Static IR Drop Results. In run R18 the top's drop is 1.87% on VDD and
 1.42% on VSS in func, and 1.34% and 1.14% in shift, within the top's 2.0%.
+The project's own drop analysis of the same layout at 1.25 times each
+instance's sign-off power reads 3.34% on VDD and 2.72% on VSS in func, over
+the top's 2.5% at that power, and 2.39% and 2.01% in shift (run R20). At the
+same cells it reads 28% and 38% above the sign-off at equal current, and the
+cause was not found, so the functional margin of the top's grid is not
+settled.
 
 6 Hand-off views
 ================
