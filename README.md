@@ -31,7 +31,12 @@ PASS for the tile, SIGNOFF OPEN for the top with every open item listed, and
 every own check passed or listed (14 of 14). `make views` and `make
 check-views-package` passed in the same clone. Under `signoff run
 --release`, which fails on any open item, the tile passes and the top
-fails on the items listed below. The release is not signed off.
+fails on the items listed below. The release is not signed off. After the
+release, run R20 rebuilt R18 and ran the whole sign-off of both levels
+again with the same verdicts and figures, tried repeaters on the slew
+misses in the ECO stage (not kept), and added the own drop check of the
+final layout at 1.25 times, so `make signoff` now holds 16 own checks. It
+has not run again from a clean checkout since R19.
 
 The RTL was frozen at commit 5fb7ef1. It changed after freeze for the word
 registers beside the SRAMs and the zone copies of the core reset (R10, with
