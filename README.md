@@ -35,7 +35,7 @@ fails on the items listed below. The release is not signed off. After the
 release, run R20 rebuilt R18 and ran the whole sign-off of both levels
 again with the same verdicts and figures, tried repeaters on the slew
 misses in the ECO stage (not kept), and added the own drop check of the
-final layout at 1.25 times, so `make signoff` now holds 16 own checks. It
+final layout at 1.25 times, so `make signoff` now prints 16 lines (two verdicts and 14 own checks). It
 has not run again from a clean checkout since R19.
 
 The RTL was frozen at commit 5fb7ef1. It changed after freeze for the word
