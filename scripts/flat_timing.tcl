@@ -151,6 +151,14 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Delay model settings of the timer, so that the session times cells as the
+# sign-off does
+if {[info exists ::env(FLAT_TIMING_MODEL)] && $::env(FLAT_TIMING_MODEL) ne ""} {
+  set model [input_file FLAT_TIMING_MODEL]
+  source $model
+  puts "delay model settings $model"
+}
+
 # -----------------------------------------------------------------------------
 # Annotation check
 # -----------------------------------------------------------------------------
