@@ -18,12 +18,16 @@ FLAT_TIMING_VT := $(TOP_VT) $(TOP_NAMED_VT) $(filter-out $(TOP_VT) $(TOP_NAMED_V
 FLAT_TIMING_SLOW_LIBS = $(call asap7_libs,SS,$(FLAT_TIMING_VT)) $(ASAP7_LIB)/fakeram7_64x256.lib
 FLAT_TIMING_FAST_LIBS = $(call asap7_libs,FF,$(FLAT_TIMING_VT)) $(ASAP7_LIB)/fakeram7_64x256.lib
 
-# Tile inputs. The flow extracts at the slow corner only, so one SPEF
-# serves both corners.
+# Delay model of laypnr's timer (tools/hooks/flat_timing_model.tcl)
+FLAT_TIMING_MODEL ?= tools/hooks/flat_timing_model.tcl
+
+# Tile inputs. The parasitics are the sign-off's extraction of each level,
+# which its run of that level writes one file a corner; the flow's own
+# extraction gave the tile's nets 2 to 5% more load (6.8 ps on the tile's
+# worst flat path of R18).
 FLAT_TIMING_TILE_NETLIST   ?= $(TILE_BUILD)/$(TILE_TOP).v
-FLAT_TIMING_TILE_SPEF      ?= $(TILE_RESULTS)/6_final.spef
-FLAT_TIMING_TILE_SPEF_SLOW ?= $(FLAT_TIMING_TILE_SPEF)
-FLAT_TIMING_TILE_SPEF_FAST ?= $(FLAT_TIMING_TILE_SPEF)
+FLAT_TIMING_TILE_SPEF_SLOW ?= build/signoff/$(TILE_TOP)/parasitics/SS.spef
+FLAT_TIMING_TILE_SPEF_FAST ?= build/signoff/$(TILE_TOP)/parasitics/FF.spef
 
 # Top inputs, the routed top by default. Until it is routed,
 # FLAT_TIMING_TOP=estimated times a netlist and wires estimated here from a
@@ -50,9 +54,8 @@ FLAT_TIMING_TOP_SPEF_FAST ?= $(FLAT_TIMING_TOP_SPEF)
 FLAT_TIMING_TOP_FILES      = $(FLAT_TIMING_TOP_SPEF)
 else ifeq ($(FLAT_TIMING_TOP),routed)
 FLAT_TIMING_TOP_NETLIST   ?= $(TOP_BUILD)/$(TOP_TOP).v
-FLAT_TIMING_TOP_SPEF      ?= $(TOP_RESULTS)/6_final.spef
-FLAT_TIMING_TOP_SPEF_SLOW ?= $(FLAT_TIMING_TOP_SPEF)
-FLAT_TIMING_TOP_SPEF_FAST ?= $(FLAT_TIMING_TOP_SPEF)
+FLAT_TIMING_TOP_SPEF_SLOW ?= build/signoff/$(TOP_TOP)/parasitics/SS.spef
+FLAT_TIMING_TOP_SPEF_FAST ?= build/signoff/$(TOP_TOP)/parasitics/FF.spef
 FLAT_TIMING_TOP_FILES      =
 else
 $(error FLAT_TIMING_TOP is routed or estimated, not $(FLAT_TIMING_TOP))
@@ -107,6 +110,7 @@ flat_timing_mode = \
   TIMING_SDC=$(FLAT_TIMING_SDC_DIR)/$(2).sdc \
   TIMING_SLOW_LIBS="$(strip $(FLAT_TIMING_SLOW_LIBS))" \
   TIMING_FAST_LIBS="$(strip $(FLAT_TIMING_FAST_LIBS))" \
+  FLAT_TIMING_MODEL=$(FLAT_TIMING_MODEL) \
   $(LAYPNR) -threads $(FLAT_TIMING_THREADS) -exit scripts/flat_timing.tcl > $(1)/$(2).rpt 2>&1 \
     || { echo "$(1)/$(2).rpt: the session ended with status $$?"; status=1; }; \
   grep -hE "^flat_timing: |^Error" $(1)/$(2).rpt;
