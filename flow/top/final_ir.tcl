@@ -17,9 +17,13 @@ read_db $::env(IR_ODB)
 
 set block     [ord::get_db_block]
 set scale     1.25
-set supply    0.63
 set workload  $::env(IR_WORKLOAD)
 set limit_pct 2.5
+
+# The sign-off's power check reports at TT, so the currents and the drop's
+# share are taken at that corner's supply. At the SS supply of 0.63 V the
+# same power would draw 11% more current (R21).
+set supply    0.70
 
 # -----------------------------------------------------------------------------
 # Instance power from the sign-off
@@ -98,10 +102,35 @@ if {$missing > 0} {
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+# Feed points of bumps.tcl, VDD's at this supply. The source file's voltage
+# sets the currents that the analysis draws from the power.
+proc feed_points {net_name supply} {
+  set voltage [expr {$net_name eq "VDD" ? $supply : 0.0}]
+  set source [open [file join $::env(IR_LOC) $net_name.loc] r]
+  set points [file join $::env(IR_OUT) $net_name.loc]
+  set target [open $points w]
+  set count 0
+  while {[gets $source line] >= 0} {
+    set fields [split $line ,]
+    if {[llength $fields] != 4} {
+      error "final_ir: unreadable feed point in $net_name.loc: $line"
+    }
+    lassign $fields x y size
+    puts $target [format "%s, %s, %s, %.3f" [string trim $x] [string trim $y] [string trim $size] $voltage]
+    incr count
+  }
+  close $source
+  close $target
+  if {$count == 0} {
+    error "final_ir: $net_name.loc has no feed point"
+  }
+  return $points
+}
+
 set failed 0
 foreach net_name {VDD VSS} {
   set voltages [file join $::env(IR_OUT) $workload.$net_name.voltage.csv]
-  analyze_power_grid -net $net_name -vsrc [file join $::env(IR_LOC) $net_name.loc] -voltage_file $voltages
+  analyze_power_grid -net $net_name -vsrc [feed_points $net_name $supply] -voltage_file $voltages
   set worst 0.0
   set where ""
   set channel [open $voltages r]
