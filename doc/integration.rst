@@ -189,11 +189,14 @@ is outside that limit. The drop of each run and its map are given in the
 record Static IR Drop Results. In run R18 the top's drop is 1.87% on VDD and
 1.42% on VSS in func, and 1.34% and 1.14% in shift, within the top's 2.0%.
 The project's own drop analysis of the same layout at 1.25 times each
-instance's sign-off power reads 3.34% on VDD and 2.72% on VSS in func, over
-the top's 2.5% at that power, and 2.39% and 2.01% in shift (run R20). At the
-same cells it reads 28% and 38% above the sign-off at equal current, and the
-cause was not found, so the functional margin of the top's grid is not
-settled.
+instance's sign-off power, with the currents taken at the power's TT supply
+of 0.70 V, reads 2.70% on VDD and 2.20% on VSS in func, so VDD is over the
+top's 2.5% at that power, and 1.94% and 1.63% in shift (run R21). The
+sign-off's grid model makes the M1 and M2 rails about 1.5 times more
+conductive along their length than the two metals are, and with that
+factor the own analysis gives the sign-off's figure. The own figure is
+therefore the one to plan the chip's margin with, and the top's functional
+VDD drop at 1.25 times is about 0.2% over its share.
 
 6 Hand-off views
 ================

@@ -834,7 +834,9 @@ first estimate of section 14 spread over the rows. The second runs on the
 final layout, with each instance at 1.25 times the power that the
 sign-off's power check finds for it in the workload, each tile at its own
 run's power and each SRAM at its Liberty power plus 5 mW, as the sign-off
-counts them.
+counts them. That power is the sign-off's at TT, so the check draws its
+currents at 0.70 V and gives the drop as a share of 0.70 V, as the sign-off
+does.
 
 14 Budgets
 ==========
@@ -874,3 +876,6 @@ is padded, the top uses the kit's HB delay cells, which give about 1.7
 times the delay of a BUFx2 for the same area.
 Utilization, channel widths, SLVT share, hold-buffer area, chain balance and
 flat timing across the hierarchy are measured by the project's scripts.
+Flat timing reads both final netlists with the sign-off's extracted
+parasitics of each level and times each cell with one input switching at a
+time, as the sign-off does.

@@ -68,4 +68,8 @@ the level, macros left out.
                stopped (flow)
    R20  both   rebuild of R18,      +23.2   0         +4.7   n/a       0       6,849     ``r20-slew-repeaters-and-flat-timing``
                sign-off                                                        (top)
+   R21  top    route, long nets on  n/a     n/a       n/a    8%        66 to   n/a       ``r21-long-net-layers-flat-timing-and-drop``
+               M4 to M7, trials                                        3,110
+   R21  top    flat timing and own  +19.57  0         +4.67  n/a       n/a     6,849     ``r21-long-net-layers-flat-timing-and-drop``
+               drop on R18 (own)                                               (top)
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================

@@ -20,10 +20,11 @@ drop in both workloads, routing, DRC, LVS, power, the testbench on RTL and
 netlists, coverage and mutants. It stays open on two classes: 31 pins over
 the slew limit, and the budget of `test_rst_n`, which the specification's
 limits do not give; two tool rows stay open as well. Of the project's own
-checks, flat timing misses setup by 9.44 ps inside the tiles, and both the
-grid-only drop estimate and the project's own drop analysis of the final
-layout at 1.25 times the functional power miss the top's share. Every miss
-is listed in `signoff/pending` and below.
+checks, flat timing meets setup and hold in every mode and fails only on
+four reset-synchronizer flops whose clocks are stopped in shift, and both
+the grid-only drop estimate and the project's own drop analysis of the
+final layout at 1.25 times the functional power miss the top's share. Every
+miss is listed in `signoff/pending` and below.
 
 **Release 1.0 is commit 51fd170**, tagged `release-1.0`. `make signoff`
 ran from a clean clone of it with an empty build folder (run R19): SIGNOFF
@@ -35,8 +36,12 @@ fails on the items listed below. The release is not signed off. After the
 release, run R20 rebuilt R18 and ran the whole sign-off of both levels
 again with the same verdicts and figures, tried repeaters on the slew
 misses in the ECO stage (not kept), and added the own drop check of the
-final layout at 1.25 times, so `make signoff` now prints 16 lines (two verdicts and 14 own checks). It
-has not run again from a clean checkout since R19.
+final layout at 1.25 times, so `make signoff` now prints 16 lines (two verdicts and 14 own checks). Run
+R21 made a third attempt at the slew misses before detailed routing (long
+nets held to M4 to M7, not kept), found the causes of the flat-timing and
+drop-analysis differences, and changed those two checks accordingly. The
+layout of record is still R18, and `make signoff` has not run again from a
+clean checkout since R19.
 
 The RTL was frozen at commit 5fb7ef1. It changed after freeze for the word
 registers beside the SRAMs and the zone copies of the core reset (R10, with
@@ -60,15 +65,15 @@ timing, and "own" figures from the project's scripts.
 | Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | +25.1 ps func, +23.2 ps mbist (sign-off) | met |
 | Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | +4.7 ps at FF and +7.0 ps at SS, every mode (sign-off) | met |
 | Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +601.3 ps (sign-off) | met |
-| Flat timing across the hierarchy | 0 ps or better | | final netlists with the routed SPEF of both levels: setup -9.44 ps at SS in func and mbist, on one path inside the tiles; hold met at SS (+7.38 ps) and FF (+5.10 ps) in every mode; 4 unconstrained endpoints in shift (own) | top miss |
+| Flat timing across the hierarchy | 0 ps or better | | final netlists with the sign-off's SPEF of both levels, single-input switching: setup +19.57 ps at SS in func and mbist, +601.15 ps in shift; hold +7.03 ps at SS and +4.67 ps at FF in every mode; 4 unconstrained endpoints in shift, flops on stopped clocks (own, R21 on the R18 layout) | top miss |
 | Routing | no violation, no open | 0 violations (sign-off) | 0 router violations after the ECO stage, 0 opens, 0 shorts; DRC and LVS clean (sign-off) | met |
-| Slew, load, fanout | Liberty's limits | met (sign-off) | 31 pins over the slew limit at SS, 563 ps worst; load and fanout met (sign-off) | top miss |
+| Slew, load, fanout | Liberty's limits | met (sign-off) | 31 pins over the slew limit at SS, 563 ps worst, after three attempts (R11, R20, R21); load and fanout met (sign-off) | top miss |
 | Port registers' clock skew | 125 ps from the mean | met (sign-off) | met; `test_clk` phase divider 56 ps from the mean in shift at SS (sign-off) | met |
 | SLVT share | at most 28% of instances | 8.6% (own) | 10.1%, 4,875 of 48,056 (own) | met |
 | Hold buffers | under 7% of cell area | 4.53% (own) | 3.98%, 3,530 cells (own) | met |
 | Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 33.6% (own) | met |
 | Top channels | at most 12 um | | widest 11.95 um (own) | met |
-| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.87% VDD and 1.42% VSS (sign-off); shift 1.34% VDD and 1.14% VSS (sign-off, R18 layout, shift workload run); grid alone at 1.25 x estimate 4.34% func and 4.13% shift on VDD against 2.5% (own); final layout at 1.25 x the sign-off's instance power 3.34% VDD and 2.72% VSS func, 2.39% and 2.01% shift, against 2.5% (own, R20) | top miss (own) |
+| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.87% VDD and 1.42% VSS (sign-off); shift 1.34% VDD and 1.14% VSS (sign-off, R18 layout, shift workload run); grid alone at 1.25 x estimate 4.34% func and 4.13% shift on VDD against 2.5% (own); final layout at 1.25 x the sign-off's instance power, currents at 0.70 V, 2.70% VDD and 2.20% VSS func, 1.94% and 1.63% shift, against 2.5% (own, R21) | top miss (own) |
 | Scan chains | 40, balanced within 5% | 5 chains of 542 to 543 (own) | 40 chains of 735 to 738, 0.41% (own); all 40 shift in the final netlists, 1,606 `test_clk` edges (own) | met |
 | Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault fails only its SRAM (own) | met |
 | Known outputs after reset | no X on a control output | | none in 204 samples through reset release and idle, nor in the 1,647 of the whole run (own) | met |
@@ -149,14 +154,16 @@ shows its summary failing on made-up inputs.
 
 ## Open items
 
-- Slew at the top: 31 pins over the 320 ps limit at SS (563 ps worst).
-  Each is a single wire of 130 to 290 um, and those traced run up to three
-  times their Manhattan length, round the crowded channel west of tile 4
-  and back over tiles 4 and 5 on M7 (R20). Two ECO attempts added cells on
-  the closed route and left router violations that their rounds did not
-  close: the slew repair of R11, and repeaters halfway on 34 loads in R20.
-  The next attempt belongs before detailed routing. In R13 the count was
-  118 (713 ps).
+- Slew at the top: 31 pins over the 320 ps limit at SS (563 ps worst). Each
+  is a two-pin net between repair buffers that the detailed route drew 1.5
+  to 2.4 times as long as its guides, with 30 to 110 um on M2 and M3 where
+  the guides lay on M4 to M7, at the two crowded junctions of the middle
+  gap and of the channel west of tile 4 (R21). Three attempts failed: the
+  ECO slew repair of R11, repeaters halfway on 34 loads in the ECO of R20,
+  and in R21, before detailed routing, long nets held to M4 to M7, which
+  left the route at 66 to 3,110 violations and, where it came near closing,
+  51 slew pins. A further attempt would widen the row channels at those
+  junctions.
 - The `test_clk` port skew and the top's drop were closed in R18 (run
   record R16 to R18): the channel flops now hang from the divider's own
   clock net (56 ps from the mean against 125 ps), and the leaf clock
@@ -169,20 +176,24 @@ shows its summary failing on made-up inputs.
   puts 15 mW in a tile against the 4.58 mW that the tile's sign-off
   measures, and the worst drop lies in the SRAM-to-tile channel of tile 0.
 - The project's own drop analysis of the final layout, at 1.25 times the
-  power that the sign-off finds for each instance (`make final-ir-top
-  final-ir-shift-top`, R20), gives 3.34% on VDD and 2.72% on VSS in func
-  against 2.5%, and 2.39% and 2.01% in shift, which pass. At the same cells
-  the sign-off's check reads 1.87% and 1.42% at workload power, 2.33% and
-  1.78% at 1.25 times, so the two analyses differ by 28% and 38% at the same
-  current. Their layer resistances were not compared.
-- Flat timing of both final netlists with their routed SPEF misses setup
-  by 9.44 ps at SS in func and mbist on one path in tiles 2, 3, 4 and 7
-  (`u_config...value[5]` to `key_data[215]`), which the tile alone times
-  at +21.7 ps. The clock sides agree after pessimism removal. Four stages
-  of the data path read 6 to 10 ps above the delay calculator's own values
-  for their arcs in the same session, and the cause was not found (R20).
-  In shift the four flops of the core and AXI reset synchronizers, whose
-  clocks are held at 0 there, have no constraint.
+  power that the sign-off finds for each instance and with the currents at
+  that power's TT supply of 0.70 V (`make final-ir-top final-ir-shift-top`,
+  R21), gives 2.70% on VDD and 2.20% on VSS in func against 2.5%, and 1.94%
+  and 1.63% in shift, which pass. The sign-off's check reads 1.87% at
+  workload power at the same cell (2.33% at 1.25 times), because its grid
+  model makes the M1 and M2 rails about 1.5 times more conductive along
+  their length than the metals are; with M1 and M2 lowered by that factor
+  the own analysis gives the sign-off's figure (R21). The own analysis is
+  the stricter and stays the check.
+- Flat timing of both final netlists with the sign-off's SPEF of both
+  levels meets setup (+19.57 ps at SS) and hold (+4.67 ps at FF) in every
+  mode (R21, R18 layout). It fails on the four flops of the core and AXI
+  reset synchronizers in shift, whose clocks the tester stops, so they
+  capture nothing and have no check; no constraint makes the timer count
+  them. The router's timer by default adds delay for inputs of a gate that
+  carry one signal, which the sign-off's timer does not model, and in the
+  R18 netlists it did so in four of the eight identical tile copies only
+  (-9.44 ps there); the flat session turns that model off (see `tools/`).
 - The sign-off's `equiv` and `rtl` checks of the top fail on the 40 tile
   `scan_in` pins that the scan stitch rewires: its list of inserted ports
   takes top ports only, which signoff 1.6d still does. These are tool rows
