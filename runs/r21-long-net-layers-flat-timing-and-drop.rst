@@ -170,7 +170,15 @@ horizontal tracks from the junction that section 2 found short, so no grid
 change was tried in this run. ``final-ir/top`` stays listed with these
 figures.
 
-5 Not done
+5 Tool rows
+===========
+
+The top's ``rtl`` check ran once more (signoff 1.6d, ``--only rtl``) on the
+R18 layout and failed on the same 40 tile ``scan_in`` pins as before ("40
+of 8528 macro inputs differ from the RTL"). The ``equiv`` check, which
+fails on the same list, was not run again.
+
+6 Not done
 ==========
 
 No sign-off ran in this run, since the layout of record is unchanged. The
