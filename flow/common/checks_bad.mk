@@ -262,8 +262,14 @@ checks-bad-chains:
 # Flat timing of func with the scan inputs untimed
 # The session must finish, so that the failure is the checker's and not an
 # unreadable report, and the failure must name a scan input.
+# It reads the flow's own extraction of each level, which CI builds, since
+# only a whole sign-off run writes the sign-off's.
 checks-bad-unconstrained: export CHECKS_BAD_CODE = $(CHECKS_BAD_UNCONSTRAINED)
 checks-bad-unconstrained: FLAT_TIMING_SDC_DIR = $(CHECKS_BAD_DIR)/unconstrained
+checks-bad-unconstrained: FLAT_TIMING_TOP_SPEF_SLOW  = $(TOP_RESULTS)/6_final.spef
+checks-bad-unconstrained: FLAT_TIMING_TOP_SPEF_FAST  = $(TOP_RESULTS)/6_final.spef
+checks-bad-unconstrained: FLAT_TIMING_TILE_SPEF_SLOW = $(TILE_RESULTS)/6_final.spef
+checks-bad-unconstrained: FLAT_TIMING_TILE_SPEF_FAST = $(TILE_RESULTS)/6_final.spef
 checks-bad-unconstrained:
 	@rm -rf $(CHECKS_BAD_DIR)/unconstrained && mkdir -p $(CHECKS_BAD_DIR)/unconstrained
 	@$(call checks_bad_inputs,unconstrained,constraints/top/func.sdc $(CHECKS_BAD_FLAT_INPUTS))
