@@ -104,7 +104,7 @@ and the project's own checks of the final netlists: `make scan-sim-tile
 scan-sim-top` (scan shift through every chain), `make bist-sim` (memory BIST
 of each SRAM), `make xcheck-sim` (no unknown control output after reset) and
 `make flat-timing` (top and tile netlists timed as one design, with the
-routed SPEF of each level). `make final-ir-top final-ir-shift-top` give
+sign-off's SPEF of each level, so after both levels' whole sign-off). `make final-ir-top final-ir-shift-top` give
 the final layout's drop at 1.25 times the power that the sign-off finds for
 each instance, after the top's whole sign-off. `make scan-description` writes the scan description for test
 from the final netlists, which is committed as `doc/scan_chains.txt`, and
