@@ -77,7 +77,8 @@
    "+test=mbist",
    "+test=ranges",
    "+test=splitter",
-   "+test=random"
+   "+test=random",
+   "+test=reset_copy"
   ]
  },
  "spec": "doc/spec.rst",

@@ -54,7 +54,8 @@
    "+test=mbist",
    "+test=ranges",
    "+test=splitter",
-   "+test=random"
+   "+test=random",
+   "+test=reset_copy"
   ],
   "instance": "dut.g_tile[0].u_tile"
  },

@@ -2363,6 +2363,283 @@ module keygen_tb;
   endtask
 
   // ==========================================================================
+  // Run: reset_copy
+  // ==========================================================================
+
+  // The command latency is not fixed at the ports. With no header in flight
+  // the design reads the SRAM six edges after the AW and W handshake, so the
+  // bench allows either outcome only for a reset that takes effect there.
+  localparam int    READ_LAG  = 6;
+  localparam int    RESET_LAG = 3;
+  localparam string LABEL_KEY = " (L loaded word, S staged word, H word of the last header, X unknown)";
+
+  // AW and W handshake edges of the next write, seen at the tick before the
+  // axi_clk rise that takes them
+  task automatic write_handshake(output int address_edge, output int data_edge);
+    address_edge = -1;
+    data_edge    = -1;
+    for (int n = 0; n < AXI_LIMIT && (address_edge < 0 || data_edge < 0); n++) begin
+      @(axi_tick);
+      #(SETTLE);
+      if (address_edge < 0 && s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1) address_edge = edge_count + 1;
+      if (data_edge < 0 && s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1) data_edge = edge_count + 1;
+    end
+  endtask
+
+  // one letter per 32-bit word: L loaded, S staged, H read by the last header,
+  // X unknown, ? none of them
+  function automatic string word_labels(input logic [255:0] word,
+                                        input logic [255:0] loaded,
+                                        input logic [255:0] staged,
+                                        input logic [255:0] header_word);
+    string labels = "";
+    for (int j = 0; j < 8; j++) begin
+      if ($isunknown(word[32*j +: 32])) labels = {labels, "X"};
+      else if (word[32*j +: 32] === loaded[32*j +: 32]) labels = {labels, "L"};
+      else if (word[32*j +: 32] === staged[32*j +: 32]) labels = {labels, "S"};
+      else if (word[32*j +: 32] === header_word[32*j +: 32]) labels = {labels, "H"};
+      else labels = {labels, "?"};
+    end
+    return labels;
+  endfunction
+
+  // The pin falls between ticks, before the axi_clk edge given. At a tick
+  // the write engine would drop its response at the same settle time as the
+  // AXI checker looks, and the checker could take a BVALID still high for
+  // one with no write outstanding.
+  task automatic axi_reset_low_before(input int axi_edge);
+    wait (edge_count == axi_edge - 2);
+    @(negedge clk);
+    axi_epoch++;
+    axi_rst_n     = 1'b0;
+    command_known = 0;
+    axi_fall      = edge_count + 1;
+    axi_rise      = FAR;
+    #(SETTLE);
+    axi_idle();
+  endtask
+
+  task automatic read_back_data(output logic [255:0] word);
+    for (int j = 0; j < 8; j++) begin
+      reg_read(A_DATA + 16'(4*j), word[32*j +: 32]);
+      staging[j]       = word[32*j +: 32];
+      staging_known[j] = 1;
+    end
+  endtask
+
+  // DATA as read back, against the word that write commands with no DATA
+  // write store in this tile and in a tile of the other SRAM column
+  task automatic write_back_check(input  int           t,
+                                  input  int           profile,
+                                  input  logic [255:0] readback,
+                                  input  logic [255:0] loaded,
+                                  input  logic [255:0] staged,
+                                  input  logic [255:0] header_word,
+                                  output string        problems);
+    int           tiles [2];
+    logic [255:0] stored;
+
+    tiles[0] = t;
+    tiles[1] = t ^ 4;
+    problems = "";
+
+    // Both writes go ahead of the reads, because a read command reloads
+    // every word register and would hide a stale one.
+    foreach (tiles[i]) begin
+      reg_write(A_COMMAND, command_word(1, tiles[i], profile));
+      last_command  = command_word(1, tiles[i], profile);
+      command_known = 1;
+      wait_not_busy();
+    end
+
+    foreach (tiles[i]) begin
+      sram_read(tiles[i], profile, stored);
+      mem_word[tiles[i]][profile]  = stored;
+      mem_known[tiles[i]][profile] = 1;
+      if (stored !== readback)
+        problems = {problems, $sformatf("; a write command with no DATA write stored %s in tile %0d profile %0d, DATA read back %s",
+                                        word_labels(stored, loaded, staged, header_word), tiles[i], profile,
+                                        word_labels(readback, loaded, staged, header_word))};
+    end
+  endtask
+
+  function automatic string expected_labels(input bit allow_staged, input bit allow_loaded);
+    if (allow_staged && allow_loaded) return "SSSSSSSS or LLLLLLLL";
+    if (allow_loaded) return "LLLLLLLL";
+    return "SSSSSSSS";
+  endfunction
+
+  // Read of profile 5 while the SRAM output still holds profile 6, with a
+  // core reset first sampled at the handshake edge plus offset
+  task automatic read_meets_core_reset(input int t, input int offset);
+    logic [255:0] loaded      = rand256();
+    logic [255:0] staged      = rand256();
+    logic [255:0] header_word = rand256();
+    logic [255:0] readback;
+    logic [31:0]  status;
+    logic [1:0]   resp = 2'bxx;
+    bit           done = 0;
+    header_t      header;
+    int           address_edge;
+    int           data_edge;
+    int           handshake;
+    int           reset_edge;
+    bit           refused;
+    bit           allow_staged;
+    bit           allow_loaded;
+    string        where;
+    string        problems = "";
+    string        stored_problems;
+
+    // words in place, ABORTED clear
+    sram_write(t, 5, loaded);
+    sram_write(t, 6, header_word);
+    stage_word(staged);
+    reg_write(A_STATUS, 32'h2);
+
+    // last SRAM read of the tile
+    header.valid   = 1'b1;
+    header.mbist   = 1'b0;
+    header.profile = 6'd6;
+    header.fields  = rand512();
+    traffic_mode   = 1;
+    directed.push_back(header);
+    wait (directed.size() == 0);
+    quiet_pipeline();
+
+    // read command and core reset
+    fork
+      axi_write(A_COMMAND, command_word(0, t, 5), 4'hF, 0, 0, 0, resp, done);
+      begin
+        write_handshake(address_edge, data_edge);
+        handshake = (address_edge > data_edge) ? address_edge : data_edge;
+        if (address_edge < 0 || data_edge < 0) handshake = edge_count + 1;
+        wait (edge_count == handshake + offset - 1);
+        core_reset_low();
+      end
+    join
+    cycles(10);
+    core_reset_high();
+
+    // outcome
+    wait_not_busy();
+    reg_read(A_STATUS, status);
+    read_back_data(readback);
+
+    reset_edge   = offset + RESET_LAG;
+    refused      = !done || resp !== OKAY;
+    allow_staged = reset_edge <= READ_LAG;
+    allow_loaded = reset_edge >= READ_LAG && !refused;
+    where = $sformatf("core reset and a read of tile %0d profile 5: AW at edge %0d, W at edge %0d, A = %0d, rst_n first sampled at A+%0d, reset at A+%0d, SRAM read at A+%0d, BRESP %b",
+                      t, address_edge, data_edge, handshake, offset, reset_edge, READ_LAG, resp);
+
+    if (address_edge < 0 || data_edge < 0) problems = {problems, "; AW or W handshake not seen"};
+    if (address_edge != data_edge) problems = {problems, "; AW and W taken at different edges"};
+    if (!done || (resp !== OKAY && resp !== SLVERR)) problems = {problems, "; no valid write response"};
+    if (!((allow_staged && readback === staged) || (allow_loaded && readback === loaded)))
+      problems = {problems, $sformatf("; DATA 0 to 7 read %s, expected %s", word_labels(readback, loaded, staged, header_word),
+                                      expected_labels(allow_staged, allow_loaded))};
+    // A refused command leaves ABORTED clear, and an accepted one sets it
+    // unless the reset lands on the read edge.
+    if (refused && status[1] !== 1'b0)
+      problems = {problems, $sformatf("; STATUS 0x%08h, ABORTED set by a refused command", status)};
+    if (!refused && reset_edge != READ_LAG && status[1] !== 1'b1)
+      problems = {problems, $sformatf("; STATUS 0x%08h, ABORTED clear", status)};
+
+    write_back_check(t, 7, readback, loaded, staged, header_word, stored_problems);
+    problems = {problems, stored_problems};
+    if (problems != "") fail({"reset_copy: ", where, problems, LABEL_KEY});
+  endtask
+
+  // Read of profile 9 with both resets driven low together, rst_n first
+  // sampled at the handshake edge plus offset
+  task automatic copy_meets_both_resets(input int t, input int offset);
+    logic [255:0] loaded = rand256();
+    logic [255:0] staged = rand256();
+    logic [255:0] readback;
+    logic [31:0]  status;
+    logic [1:0]   resp = 2'bxx;
+    bit           done = 0;
+    int           address_edge;
+    int           data_edge;
+    int           handshake;
+    int           axi_edge;
+    int           reset_edge;
+    bit           refused;
+    bit           allow_staged;
+    bit           allow_loaded;
+    string        where;
+    string        problems = "";
+    string        stored_problems;
+
+    // words in place, ABORTED clear
+    sram_write(t, 9, loaded);
+    stage_word(staged);
+    reg_write(A_STATUS, 32'h2);
+
+    // read command and both resets
+    fork
+      axi_write(A_COMMAND, command_word(0, t, 9), 4'hF, 0, 0, 0, resp, done);
+      begin
+        write_handshake(address_edge, data_edge);
+        handshake = (address_edge > data_edge) ? address_edge : data_edge;
+        if (address_edge < 0 || data_edge < 0) handshake = edge_count + 1;
+        axi_edge = handshake + offset + offset % 2;
+        fork
+          begin
+            wait (edge_count == handshake + offset - 1);
+            core_reset_low();
+          end
+          axi_reset_low_before(axi_edge);
+        join
+      end
+    join
+    cycles(12);
+    fork
+      core_reset_high();
+      axi_reset_high();
+    join
+
+    // outcome
+    wait_not_busy();
+    reg_read(A_STATUS, status);
+    read_back_data(readback);
+
+    // The AXI reset takes effect after the core reset and ends after it, so
+    // it clears the ABORTED that the core reset sets.
+    reset_edge   = offset + RESET_LAG;
+    refused      = done && resp !== OKAY;
+    allow_staged = reset_edge <= READ_LAG;
+    allow_loaded = reset_edge >= READ_LAG && !refused;
+    where = $sformatf("both resets and a read of tile %0d profile 9: AW at edge %0d, W at edge %0d, A = %0d, rst_n first sampled at A+%0d, reset at A+%0d, axi_rst_n first sampled at A+%0d, SRAM read at A+%0d, %s",
+                      t, address_edge, data_edge, handshake, offset, reset_edge, axi_edge - handshake, READ_LAG,
+                      done ? $sformatf("BRESP %b", resp) : "write response dropped");
+
+    if (address_edge < 0 || data_edge < 0) problems = {problems, "; AW or W handshake not seen"};
+    if (address_edge != data_edge) problems = {problems, "; AW and W taken at different edges"};
+    if (!((allow_staged && readback === staged) || (allow_loaded && readback === loaded)))
+      problems = {problems, $sformatf("; DATA 0 to 7 read %s, expected %s", word_labels(readback, loaded, staged, staged),
+                                      expected_labels(allow_staged, allow_loaded))};
+    if (status[1] !== 1'b0)
+      problems = {problems, $sformatf("; STATUS 0x%08h, ABORTED set after the AXI reset", status)};
+
+    write_back_check(t, 10, readback, loaded, staged, staged, stored_problems);
+    problems = {problems, stored_problems};
+    if (problems != "") fail({"reset_copy: ", where, problems, LABEL_KEY});
+  endtask
+
+  task automatic test_reset_copy();
+    int core_tiles [2] = '{2, 6};
+    int both_tiles [2] = '{1, 5};
+
+    foreach (core_tiles[i])
+      for (int offset = 1; offset <= 12; offset++) read_meets_core_reset(core_tiles[i], offset);
+
+    foreach (both_tiles[i])
+      for (int offset = 3; offset <= 12; offset++) copy_meets_both_resets(both_tiles[i], offset);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2422,6 +2699,7 @@ module keygen_tb;
       "ranges":   test_ranges();
       "splitter": test_splitter();
       "random":   test_random();
+      "reset_copy": test_reset_copy();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
