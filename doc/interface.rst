@@ -358,9 +358,11 @@ correct.
    core reset and a pending command             The command is dropped, BUSY clears and ABORTED is set. The SRAM
                                                 word is unchanged. If the reset takes effect at the edge on which
                                                 the command runs, the word is written whole or not at all, and
-                                                ABORTED can be either value.
+                                                ABORTED can be either value. A read command is dropped at that
+                                                edge, and DATA 0 to DATA 7 keep their value.
    core reset and a read command whose SRAM     The word is still loaded into DATA 0 to DATA 7, BUSY stays 1
-   read has run                                 until it is, and ABORTED is set.
+   read has run                                 until it is, and ABORTED is set. This holds with or without an
+                                                AXI reset, in any order.
    core reset and a command already done        The result stands. ABORTED is unchanged.
    AXI reset and a pending command              The command stays pending, runs and completes. BUSY and the
                                                 DATA write protection stay until it does.

@@ -265,11 +265,15 @@ copied 32 bits a cycle into the staging registers and the other word
 registers. Only the selected word register drives its readout, and the four
 readouts of an SRAM column are ORed into one 32-bit bus, so only 32-bit buses
 run along the SRAM columns and across the tile columns. BUSY clears once all
-eight words are copied, ten edges after the SRAM read, as before the word
-registers replaced the two column registers. Once the SRAM has been read,
-the copy runs to its end through a reset of either domain alone. The staging
-registers and the word registers have no reset, so they agree only on the
-words written or loaded since power-up or the last scan shift. A write
+eight words are copied, ten edges after the SRAM read. A read has run only
+if its SRAM was enabled at that edge. The SRAM's enable is taken away while
+its zone's core reset is asserted, so a core reset that takes effect at the
+read edge drops the command and starts no copy. Once the SRAM has been read,
+the copy runs to its end through a reset of either domain or of both. The
+copy state therefore has no reset, and any core reset clears it within ten
+edges, since it holds the read start low. The staging registers and the
+word registers have no reset, so they agree only on the words written or
+loaded since power-up or the last scan shift. A write
 command writes a word register's own value into a word that was not, which
 the interface specification counts as undefined.
 The line rate (1.34 Gpps at 1.4 GHz) leaves at least 4% of cycles free.

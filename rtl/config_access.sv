@@ -99,7 +99,10 @@ module config_access #(
   logic             access_start;
   logic             execute;
 
+  logic             read_start;
   logic             capturing;
+  logic [6:0]       copy_step;
+  logic [7:0]       copy_step_next;
   logic             copy_active;
   logic [2:0]       copy_index;
   logic             copy_load;
@@ -120,8 +123,11 @@ module config_access #(
 
   assign access_start = request & request_settled & !acknowledge & !tile_reading;
 
-  // The command runs in the first cycle in which R1 holds no header
-  assign execute = command_armed & !port_valid;
+  // The command runs in the first cycle in which R1 holds no header. A read
+  // has run only where the SRAM was enabled, and the SRAM wrapper takes its
+  // enable away in the cycle in which the zone's core reset is asserted.
+  assign execute    = command_armed & !port_valid;
+  assign read_start = execute & !command_write & rst_n;
 
   // ---------------------------------------------------------------------------
   // Read values
@@ -252,44 +258,38 @@ module config_access #(
   // A read's word is captured by the word register beside its SRAM at the
   // edge after the SRAM's, then copied 32 bits a cycle into DATA and every
   // other word register, so that only 32-bit buses run along the SRAM
-  // columns. Once the SRAM has been read the copy runs to the end through a
-  // reset of either domain alone, which keeps DATA and every word register
-  // equal. The capture strobe goes to one word register alone, and a single
+  // columns. The capture strobe goes to one word register alone, and a single
   // flag of it keeps BUSY and the copy start off an OR of eight bits.
+  //
+  // No reset of either domain stops a copy, because the word register that
+  // captured the word would then be ahead of DATA. The copy state has no
+  // reset at all: it is a one-hot step register fed by the read start, which
+  // the core reset holds low, so it is cleared by the tenth edge of any core
+  // reset, a power-up reset among them.
+  assign copy_step_next = {copy_step, capturing};
+
   always_ff @(posedge clk) begin
-    if (!rst_n && !axi_rst_n) begin
-      capture         <= '0;
-      capturing       <= 1'b0;
-      readout_select  <= '0;
-      copy_column     <= 1'b0;
-      copy_active     <= 1'b0;
-      copy_index      <= 3'd0;
-      copy_load       <= 1'b0;
-      copy_load_index <= 3'd0;
-    end
-    else begin
-      capture   <= '0;
-      capturing <= 1'b0;
-      if (execute && !command_write) begin
-        capture        <= TILES'(1) << command_tile;
-        capturing      <= 1'b1;
-        readout_select <= TILES'(1) << command_tile;
-        copy_column    <= command_tile[2];
-      end
+    capture   <= read_start ? TILES'(1) << command_tile : '0;
+    capturing <= read_start;
+    copy_step <= copy_step_next[6:0];
 
-      if (capturing) begin
-        copy_active <= 1'b1;
-        copy_index  <= 3'd0;
-      end
-      else if (copy_active) begin
-        copy_index <= copy_index + 3'd1;
-        if (copy_index == 3'd7)
-          copy_active <= 1'b0;
-      end
-
-      copy_load       <= copy_active;
-      copy_load_index <= copy_index;
+    // registered forms of the step, for the readout and the copy
+    copy_active <= |copy_step_next;
+    copy_index  <= 3'd0;
+    for (int step = 0; step < 8; step++) begin
+      if (copy_step_next[step])
+        copy_index <= 3'(step);
     end
+
+    copy_load       <= copy_active;
+    copy_load_index <= copy_index;
+
+    if (read_start) begin
+      readout_select <= TILES'(1) << command_tile;
+      copy_column    <= command_tile[2];
+    end
+    else if (!capturing && copy_step_next == 8'h00)
+      readout_select <= '0;
   end
 
   assign readout_index = copy_index;
