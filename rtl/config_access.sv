@@ -101,10 +101,9 @@ module config_access #(
 
   logic             read_start;
   logic             capturing;
-  logic [6:0]       copy_step;
+  logic [7:0]       copy_step;
   logic [7:0]       copy_step_next;
-  logic             copy_active;
-  logic [2:0]       copy_index;
+  logic [7:0]       copy_load_word;
   logic             copy_load;
   logic [2:0]       copy_load_index;
   logic             copy_column;
@@ -112,7 +111,7 @@ module config_access #(
   logic [31:0]      copied_word;
   logic             busy;
 
-  assign copy_busy = capturing | copy_active | copy_load;
+  assign copy_busy = capturing | (|copy_step) | copy_load;
   assign busy      = pending | copy_busy;
 
   assign status_word  = {8'h00, mbist_fail, 7'h00, mbist_done, 6'h00, aborted, busy};
@@ -247,7 +246,7 @@ module config_access #(
           pending <= 1'b0;
       end
 
-      if (copy_load && copy_load_index == 3'd7)
+      if (copy_load_word[7])
         pending <= 1'b0;
     end
   end
@@ -263,37 +262,42 @@ module config_access #(
   //
   // No reset of either domain stops a copy, because the word register that
   // captured the word would then be ahead of DATA. The copy state has no
-  // reset at all: it is a one-hot step register fed by the read start, which
-  // the core reset holds low, so it is cleared by the tenth edge of any core
-  // reset, a power-up reset among them.
-  assign copy_step_next = {copy_step, capturing};
+  // reset at all: two one-hot step registers fed by the read start, which
+  // the core reset holds low, so any core reset clears them by its tenth
+  // edge, a power-up reset among them. copy_step selects the word read out,
+  // copy_load_word the DATA word loaded a cycle later, so that neither the
+  // readout nor the DATA load decodes an index on its way.
+  assign copy_step_next = {copy_step[6:0], capturing};
 
   always_ff @(posedge clk) begin
-    capture   <= read_start ? TILES'(1) << command_tile : '0;
-    capturing <= read_start;
-    copy_step <= copy_step_next[6:0];
-
-    // registered forms of the step, for the readout and the copy
-    copy_active <= |copy_step_next;
-    copy_index  <= 3'd0;
-    for (int step = 0; step < 8; step++) begin
-      if (copy_step_next[step])
-        copy_index <= 3'(step);
-    end
-
-    copy_load       <= copy_active;
-    copy_load_index <= copy_index;
+    capture        <= read_start ? TILES'(1) << command_tile : '0;
+    capturing      <= read_start;
+    copy_step      <= copy_step_next;
+    copy_load_word <= copy_step;
 
     if (read_start) begin
       readout_select <= TILES'(1) << command_tile;
       copy_column    <= command_tile[2];
     end
-    else if (!capturing && copy_step_next == 8'h00)
+    else if (copy_step_next == 8'h00)
       readout_select <= '0;
   end
 
-  assign readout_index = copy_index;
-  assign copied_word   = copy_column ? readout_data[32 +: 32] : readout_data[0 +: 32];
+  // The word registers register the index before their readout mux, so it
+  // leaves here a cycle ahead, straight from the step register's input.
+  always_comb begin
+    readout_index   = 3'd0;
+    copy_load_index = 3'd0;
+    for (int step = 0; step < 8; step++) begin
+      if (copy_step_next[step])
+        readout_index = 3'(step);
+      if (copy_load_word[step])
+        copy_load_index = 3'(step);
+    end
+  end
+
+  assign copy_load   = |copy_load_word;
+  assign copied_word = copy_column ? readout_data[32 +: 32] : readout_data[0 +: 32];
 
   // Read data is kept apart from the reset, because an access in reset ends
   // with SLVERR and the slave returns zero for it.
@@ -327,7 +331,7 @@ module config_access #(
   always_ff @(posedge clk) begin
     for (int word_index = 0; word_index < 8; word_index++) begin
       for (int byte_index = 0; byte_index < 4; byte_index++) begin
-        if (copy_load && copy_load_index == 3'(word_index))
+        if (copy_load_word[word_index])
           data[word_index][byte_index*8 +: 8] <= copied_word[byte_index*8 +: 8];
         else if (data_byte_write[word_index][byte_index])
           data[word_index][byte_index*8 +: 8] <= request_wdata[byte_index*8 +: 8];

@@ -54,8 +54,13 @@ module word_register (
   // Readout
   // ---------------------------------------------------------------------------
   // Unselected registers drive zero, so the readouts of a column are ORed
-  // onto one 32-bit bus.
-  always_ff @(posedge clk)
-    readout_data <= select ? word[readout_index*32 +: 32] : 32'h0000_0000;
+  // onto one 32-bit bus. The index arrives a cycle ahead and is registered
+  // here, so that its broadcast wire and the readout mux share no cycle.
+  logic [2:0] readout_word;
+
+  always_ff @(posedge clk) begin
+    readout_word <= readout_index;
+    readout_data <= select ? word[readout_word*32 +: 32] : 32'h0000_0000;
+  end
 
 endmodule
