@@ -18,6 +18,9 @@ FLAT_TIMING_VT := $(TOP_VT) $(TOP_NAMED_VT) $(filter-out $(TOP_VT) $(TOP_NAMED_V
 FLAT_TIMING_SLOW_LIBS = $(call asap7_libs,SS,$(FLAT_TIMING_VT)) $(ASAP7_LIB)/fakeram7_64x256.lib
 FLAT_TIMING_FAST_LIBS = $(call asap7_libs,FF,$(FLAT_TIMING_VT)) $(ASAP7_LIB)/fakeram7_64x256.lib
 
+# Endpoints that may stay unconstrained, each with its reason
+FLAT_TIMING_UNCLOCKED ?= constraints/top/unclocked_endpoints.txt
+
 # Delay model of laypnr's timer (tools/hooks/flat_timing_model.tcl)
 FLAT_TIMING_MODEL ?= tools/hooks/flat_timing_model.tcl
 
@@ -128,7 +131,8 @@ flat-timing: $(FLAT_TIMING_TOP_FILES)
 	rm -rf $(FLAT_TIMING_BUILD)/check
 	mkdir -p $(FLAT_TIMING_BUILD)/check
 	@$(call flat_timing_modes,$(FLAT_TIMING_BUILD)/check,$(FLAT_TIMING_TILE_SPEF_SLOW),$(FLAT_TIMING_TILE_SPEF_FAST)) \
-	python3 scripts/flat_timing.py $(FLAT_TIMING_BUILD)/check --modes $(FLAT_TIMING_MODES) || status=1; \
+	python3 scripts/flat_timing.py $(FLAT_TIMING_BUILD)/check --modes $(FLAT_TIMING_MODES) \
+	  --unclocked $(FLAT_TIMING_UNCLOCKED) || status=1; \
 	exit $$status
 
 # -----------------------------------------------------------------------------
@@ -165,7 +169,8 @@ flat-timing-bad: $(FLAT_TIMING_TOP_FILES)
 	@cat $(FLAT_TIMING_BAD)/removed.txt
 	@$(call flat_timing_modes,$(FLAT_TIMING_BAD),$(FLAT_TIMING_BAD)/$(TILE_TOP).spef,$(FLAT_TIMING_BAD)/$(TILE_TOP).spef) \
 	test $$status -eq 0 || { echo "flat-timing-bad: a session failed, so the check proves nothing"; exit 1; }; \
-	python3 scripts/flat_timing.py $(FLAT_TIMING_BAD) --modes $(FLAT_TIMING_MODES) > $(FLAT_TIMING_BAD)/check.txt; \
+	python3 scripts/flat_timing.py $(FLAT_TIMING_BAD) --modes $(FLAT_TIMING_MODES) \
+	  --unclocked $(FLAT_TIMING_UNCLOCKED) > $(FLAT_TIMING_BAD)/check.txt; \
 	status=$$?; cat $(FLAT_TIMING_BAD)/check.txt; \
 	test $$status -eq 1 || { echo "flat-timing-bad: the checker ended with $$status, not 1"; exit 1; }; \
 	! grep -q "^FAIL report" $(FLAT_TIMING_BAD)/check.txt \
