@@ -882,4 +882,7 @@ Utilization, channel widths, SLVT share, hold-buffer area, chain balance and
 flat timing across the hierarchy are measured by the project's scripts.
 Flat timing reads both final netlists with the sign-off's extracted
 parasitics of each level and times each cell with one input switching at a
-time, as the sign-off does.
+time, as the sign-off does. It fails on any endpoint without a constraint
+except the four flops of the core and AXI reset synchronizers in shift,
+whose clocks the tester stops there. Each of them is listed with its reason
+beside the top's constraints.

@@ -3,8 +3,13 @@
 # flat_timing.py : slack and parasitics of the flat timing reports
 # =============================================================================
 """Each problem is printed on a line of its own, headed FAIL and its kind:
-report, slack, parasitics or unconstrained. A report that is missing or cannot be read
-fails as surely as a negative slack, and no figure is taken as zero."""
+report, slack, parasitics, unconstrained or unclocked. A report that is missing or cannot be read
+fails as surely as a negative slack, and no figure is taken as zero.
+
+An endpoint without a constraint passes only where the list given with
+--unclocked names it for that mode, with a reason. A listed endpoint that
+a mode's report does not name at both corners fails too, so the list holds
+exactly what the reports show."""
 
 import argparse
 import math
@@ -141,7 +146,7 @@ def read_report(path, mode):
 # -----------------------------------------------------------------------------
 # Checks
 # -----------------------------------------------------------------------------
-def problems(mode, corner, row):
+def problems(mode, corner, row, unclocked):
     found = []
     for check in CHECKS:
         worst, total = row[f"{check}_wns"], row[f"{check}_tns"]
@@ -152,12 +157,39 @@ def problems(mode, corner, row):
                       f"{mode} {corner}: {row['unannotated']} nets without parasitics, "
                       f"{row['tile_unannotated']} of them in the tiles; "
                       f"{row['partial']} with parasitics on part of their loads"))
-    if row["unconstrained"]:
-        names = row["unconstrained_names"]
+    listed = unclocked.get(mode, {})
+    names = row["unconstrained_names"]
+    others = [name for name in names if name not in listed]
+    # Names beyond the fifty that a report prints are unknown, so unlisted
+    others_count = len(others) + row["unconstrained"] - len(names)
+    if others_count:
         found.append(("unconstrained",
-                      f"{mode} {corner}: {row['unconstrained']} endpoints without a constraint, "
-                      f"as {', '.join(names[:3])}{' and more' if row['unconstrained'] > 3 else ''}"))
+                      f"{mode} {corner}: {others_count} endpoints without a constraint, "
+                      f"as {', '.join(others[:3])}{' and more' if others_count > 3 else ''}"))
+    for name in sorted(set(listed) - set(names)):
+        found.append(("unclocked",
+                      f"{mode} {corner}: listed endpoint {name} is not among the unconstrained ones"))
     return found
+
+
+# -----------------------------------------------------------------------------
+# Listed endpoints
+# -----------------------------------------------------------------------------
+def read_unclocked(path):
+    """Mode to endpoint to reason, from lines of mode, endpoint and reason."""
+    listed = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = line.split(None, 2)
+        if len(fields) < 3:
+            raise ReportError(f"{path}:{number}: not a mode, an endpoint and a reason")
+        mode, name, reason = fields
+        if name in listed.setdefault(mode, {}):
+            raise ReportError(f"{path}:{number}: {name} is listed twice for {mode}")
+        listed[mode][name] = reason
+    return listed
 
 
 def table(rows):
@@ -179,9 +211,19 @@ def main(arguments):
     parser = argparse.ArgumentParser(description="Checks the flat timing reports, MODE.rpt in FOLDER.")
     parser.add_argument("folder", type=Path)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--unclocked", type=Path, required=True,
+                        help="endpoints that may stay unconstrained, as MODE ENDPOINT REASON lines")
     options = parser.parse_args(arguments)
 
     rows, failures, runs = [], [], []
+    try:
+        unclocked = read_unclocked(options.unclocked)
+    except (OSError, ReportError) as error:
+        print(f"FAIL unclocked: {error}")
+        print("flat timing: FAIL")
+        return 1
+    for mode in sorted(set(unclocked) - set(options.modes)):
+        failures.append(("unclocked", f"the list names mode {mode}, which was not run"))
     for mode in options.modes:
         path = options.folder / f"{mode}.rpt"
         try:
@@ -192,10 +234,14 @@ def main(arguments):
         runs.append((mode, run))
         for corner in CORNERS:
             rows.append(((mode, corner), figures[corner]))
-            failures.extend(problems(mode, corner, figures[corner]))
+            failures.extend(problems(mode, corner, figures[corner], unclocked))
 
     if rows:
         table(rows)
+    for (mode, corner), row in rows:
+        for name in row["unconstrained_names"]:
+            if name in unclocked.get(mode, {}):
+                print(f"listed: {mode} {corner} {name}: {unclocked[mode][name]}")
     for mode, (seconds, memory) in runs:
         print(f"{mode}: {seconds} s, peak memory {memory}")
     for kind, message in failures:

@@ -201,7 +201,7 @@ endef
 # =============================================================================
 CHECKS_BAD_CASES := checks-bad-slvt checks-bad-hold checks-bad-utilization \
                     checks-bad-channels checks-bad-chains checks-bad-unconstrained \
-                    checks-bad-flow-slack
+                    checks-bad-unclocked checks-bad-flow-slack
 
 .PHONY: checks-bad $(CHECKS_BAD_CASES)
 checks-bad: $(CHECKS_BAD_CASES)
@@ -276,8 +276,32 @@ checks-bad-unconstrained:
 	python3 -c "$$CHECKS_BAD_CODE" constraints/top/func.sdc $(CHECKS_BAD_DIR)/unconstrained/func.sdc
 	@status=0; $(call flat_timing_mode,$(CHECKS_BAD_DIR)/unconstrained,func,$(FLAT_TIMING_TILE_SPEF_SLOW),$(FLAT_TIMING_TILE_SPEF_FAST)) \
 	  test $$status -eq 0 || { echo "checks-bad: unconstrained: the session failed, so the case proves nothing"; exit 1; }; \
-	  python3 scripts/flat_timing.py $(CHECKS_BAD_DIR)/unconstrained --modes func > $(CHECKS_BAD_DIR)/unconstrained/check.log 2>&1; \
+	  python3 scripts/flat_timing.py $(CHECKS_BAD_DIR)/unconstrained --modes func \
+	    --unclocked $(FLAT_TIMING_UNCLOCKED) > $(CHECKS_BAD_DIR)/unconstrained/check.log 2>&1; \
 	  $(call checks_bad_expect,unconstrained,$(CHECKS_BAD_DIR)/unconstrained/check.log,^FAIL unconstrained: func slow: [1-9][0-9]* endpoints without a constraint, as .*/SI)
+
+# Flat timing of shift with the list of unclocked endpoints damaged twice:
+# its first endpoint taken out, then a constrained flop's pin added. The
+# checker must fail on that endpoint each time. The session reads the flow's
+# own extraction, as above.
+checks-bad-unclocked: FLAT_TIMING_TOP_SPEF_SLOW  = $(TOP_RESULTS)/6_final.spef
+checks-bad-unclocked: FLAT_TIMING_TOP_SPEF_FAST  = $(TOP_RESULTS)/6_final.spef
+checks-bad-unclocked: FLAT_TIMING_TILE_SPEF_SLOW = $(TILE_RESULTS)/6_final.spef
+checks-bad-unclocked: FLAT_TIMING_TILE_SPEF_FAST = $(TILE_RESULTS)/6_final.spef
+checks-bad-unclocked:
+	@rm -rf $(CHECKS_BAD_DIR)/unclocked && mkdir -p $(CHECKS_BAD_DIR)/unclocked
+	@$(call checks_bad_inputs,unclocked,$(FLAT_TIMING_UNCLOCKED) $(CHECKS_BAD_FLAT_INPUTS))
+	@status=0; $(call flat_timing_mode,$(CHECKS_BAD_DIR)/unclocked,shift,$(FLAT_TIMING_TILE_SPEF_SLOW),$(FLAT_TIMING_TILE_SPEF_FAST)) \
+	  test $$status -eq 0 || { echo "checks-bad: unclocked: the session failed, so the case proves nothing"; exit 1; }
+	awk '!/^#/ && NF && !taken { taken = 1; next } { print }' $(FLAT_TIMING_UNCLOCKED) > $(CHECKS_BAD_DIR)/unclocked/short.txt
+	python3 scripts/flat_timing.py $(CHECKS_BAD_DIR)/unclocked --modes shift \
+	  --unclocked $(CHECKS_BAD_DIR)/unclocked/short.txt > $(CHECKS_BAD_DIR)/unclocked/short.log 2>&1; \
+	  $(call checks_bad_expect,unclocked,$(CHECKS_BAD_DIR)/unclocked/short.log,^FAIL unconstrained: shift slow: 1 endpoints without a constraint)
+	{ cat $(FLAT_TIMING_UNCLOCKED); echo "shift u_test_controller.u_test_reset.u_sync.data_out\$$_DFF_P_/D a constrained flop"; } \
+	  > $(CHECKS_BAD_DIR)/unclocked/long.txt
+	python3 scripts/flat_timing.py $(CHECKS_BAD_DIR)/unclocked --modes shift \
+	  --unclocked $(CHECKS_BAD_DIR)/unclocked/long.txt > $(CHECKS_BAD_DIR)/unclocked/long.log 2>&1; \
+	  $(call checks_bad_expect,unclocked,$(CHECKS_BAD_DIR)/unclocked/long.log,^FAIL unclocked: shift slow: listed endpoint u_test_controller)
 
 # The ECO's last router count at 3 and its functional setup at -5 ps
 checks-bad-flow-slack:
