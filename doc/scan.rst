@@ -237,7 +237,8 @@ must not be edited. Table 7 lists the make targets that handle it.
    target                      action
    ==========================  ==================================================================
    ``scan-description``        writes a fresh description into ``build/scan_description/``
-   ``check-scan-description``  fails when the committed description differs from a fresh one
+   ``check-scan-description``  fails when the committed description differs from a fresh one;
+                               one of the own checks of ``make signoff``
    ``scan-description-bad``    passes only when the description fails on a top netlist with
                                ``scan_in[7]`` cut, on one with an unreadable pin connection and
                                on the real netlists when 41 chains are expected

@@ -17,19 +17,20 @@ SIGNOFF_STAGES := synth-tile floorplan-tile place-tile cts-tile route-tile final
                   route-top eco-top final-top
 
 # Own checks as KEY=TARGET, with KEY as a row of signoff/pending names it
-SIGNOFF_CHECKS := scan-sim/tile=scan-sim-tile           \
-                  scan-sim/top=scan-sim-top             \
-                  bist-sim/top=bist-sim                 \
-                  xcheck-sim/top=xcheck-sim             \
-                  flat-timing/top=flat-timing           \
-                  figures/tile=figures-tile             \
-                  figures/top=figures-top               \
-                  floorplan/top=check-floorplan-top     \
-                  chains/tile=check-chains-tile         \
-                  chains/top=check-chains-top           \
-                  grid-ir/top=grid-ir-top               \
-                  grid-ir-shift/top=grid-ir-shift-top   \
-                  final-ir/top=final-ir-top             \
+SIGNOFF_CHECKS := scan-sim/tile=scan-sim-tile                 \
+                  scan-sim/top=scan-sim-top                   \
+                  bist-sim/top=bist-sim                       \
+                  xcheck-sim/top=xcheck-sim                   \
+                  flat-timing/top=flat-timing                 \
+                  figures/tile=figures-tile                   \
+                  figures/top=figures-top                     \
+                  floorplan/top=check-floorplan-top           \
+                  chains/tile=check-chains-tile               \
+                  chains/top=check-chains-top                 \
+                  scan-description/top=check-scan-description \
+                  grid-ir/top=grid-ir-top                     \
+                  grid-ir-shift/top=grid-ir-shift-top         \
+                  final-ir/top=final-ir-top                   \
                   final-ir-shift/top=final-ir-shift-top
 
 # Instance power of the top in the shift workload, for final-ir-shift-top.
