@@ -150,7 +150,7 @@ def problems(mode, corner, row, unclocked):
     found = []
     for check in CHECKS:
         worst, total = row[f"{check}_wns"], row[f"{check}_tns"]
-        if worst < 0 or total < 0:
+        if math.copysign(1.0, worst) < 0 or math.copysign(1.0, total) < 0:
             found.append(("slack", f"{mode} {corner} {check}: worst {worst:+.2f} ps, total {total:+.2f} ps"))
     if row["unannotated"] or row["partial"]:
         found.append(("parasitics",

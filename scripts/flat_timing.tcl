@@ -261,9 +261,13 @@ if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?\.?\n(.*)$} $text ->
 # Reports by corner
 # -----------------------------------------------------------------------------
 # A slack just under zero keeps its sign when rounded
+# A slack of negative zero, which a borrowing latch can give, prints as 0.00
 proc figure {value} {
   if {abs($value) > 1e20} {
     return none
+  }
+  if {$value == 0.0} {
+    set value 0.0
   }
   format %.2f $value
 }
