@@ -28,9 +28,9 @@ controller sit in the top.
 
 The ports and registers are specified in the interface specification.
 
-This specification describes release 1.0, commit 51fd170, of which the
-release run (run record R19) gives SIGNOFF PASS for the tile and leaves the
-top open on the items listed in the README.
+This specification describes the design as laid out in run R22, whose
+sign-off gives SIGNOFF PASS for the tile and leaves the top open on the
+items listed in the README.
 
 2 Levels and units
 ==================

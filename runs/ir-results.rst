@@ -18,9 +18,10 @@ for VSS). The limits at workload power are 0.4% per rail in the tile and
 =========
 
 Table 1 gives the figures of each run as the sign-off reports them. The
-top's runs are of layout R18 (``--only power,ir,levels``, with the tile's own
-sign-off run beside them, so that each tile counts with its power). The
-tile's are of R13, whose tile R18 keeps. Percentages are of 0.70 V.
+top's runs are of layout R22: the functional one is its whole sign-off in
+``make signoff``, the shift one ``--only power,ir`` with the tile's own
+sign-off run beside it, so that each tile counts with its power. The tile's
+are of R13, whose tile R22 keeps. Percentages are of 0.70 V.
 
 .. table:: Table 1. Static drop by level and workload, TT
 
@@ -29,15 +30,15 @@ tile's are of R13, whose tile R18 keeps. Percentages are of 0.70 V.
    =====  ========  =================  =========  ===================  =================  =====  =================
    tile   func      ``tile.full``      4.582 mW   0.19471%, 1.36 mV    0.20657%, 1.45 mV  0.4%   PASS
    tile   shift     ``tile.ir_shift``  0.6075 mW  0.025429%, 0.178 mV  0.026%, 0.182 mV   0.4%   PASS
-   top    func      ``top.ir``, R18    128.5 mW   1.8674%, 13.1 mV     1.4217%, 9.95 mV   2.0%   PASS, section 2.3
-   top    shift     ``top.ir_shift``   111.3 mW   1.3394%, 9.38 mV     1.1379%, 7.96 mV   2.0%   PASS, section 2.4
+   top    func      ``top.full``       128.5 mW   1.6803%, 11.8 mV     1.649%, 11.5 mV    2.0%   PASS
+   top    shift     ``top.ir_shift``   111.2 mW   1.2389%, 8.67 mV     1.1747%, 8.22 mV   2.0%   PASS
    =====  ========  =================  =========  ===================  =================  =====  =================
 
-The top's worst VDD node in both workloads is ``_40066_`` at
-(172.53, 101.25) um, in the gap between the west tiles and the east SRAM
-column, just below the fence of ``config_access``. In R13 the clock buffers
-of that fence stood in this row, outside the fence, and gave 2.45%; R18
-places them among their loads inside it (runs record R16 to R18). The top's
+The top's worst nodes in both workloads are ``_36666_`` on VDD and
+``clkbuf_leaf_44__12190_`` on VSS, at (48.2, 116.9) um, in the word-register
+strip of the west SRAM column where the row channel between tiles 1 and 2
+meets it. On R18 the worst VDD node was in the middle gap, just below the
+fence of ``config_access`` (1.87%). The top's
 power counts each tile with the 4.582 mW of the tile's functional run, in
 shift as well, and the SRAM's power comes from its Liberty model alone, so
 the top's power and drop are estimates, as the sign-off notes.
@@ -121,16 +122,15 @@ the sign-off.
 2.3 Top, functional workload
 ----------------------------
 
-Sign-off run ``top.ir`` (R18), lines of its log:
+Sign-off run ``top.full`` (R22), lines of its log:
 
 ::
 
-   PASS  power        5 of 5 items passed, 200 s
+   PASS  power        5 of 5 items passed, 501 s
            note: activity comes from a run without cell delays, so glitch power is left out
            note: each keygen_tile counts with the 4.582 mW of its own run
            note: the power of fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-   FAIL  ir           2 of 3 items passed, 397 s
-           fail pending/*: nothing fails under the pending row keygen_top:ir: remove the row
+   PASS  ir           2 of 2 items passed, 759 s
            note: static, with ideal supplies: VDD at the 144 points of power.sources; VSS at the 136 points of power.sources
 
 and items of its report:
@@ -138,33 +138,29 @@ and items of its report:
 ::
 
    total     pass  128.5 mW on the run test=workload, mode func, corner TT
-   drop/VDD  pass  1.8674 % (at most 2), 13.1 mV at _40066_ (172.53, 101.25)
-   drop/VSS  pass  1.4217 % (at most 2), 9.95 mV at clkbuf_leaf_45__12158_ (53.892, 227.34)
-
-Both rails are within 2.0%. The check failed only on the row
-``keygen_top:ir`` of the open items, written for R13's miss, which was then
-taken out of the list. The drop is still highest along the gap.
+   drop/VDD  pass  1.6803 % (at most 2), 11.8 mV at _36666_ (48.168, 116.91)
+   drop/VSS  pass  1.649 % (at most 2), 11.5 mV at clkbuf_leaf_44__12190_ (48.06, 116.64)
 
 .. figure:: images/ir_top_func_VDD.png
 
-   Top, functional workload, VDD, from sign-off run ``top.ir`` (R18)
+   Top, functional workload, VDD, from sign-off run ``top.full`` (R22)
 
 .. figure:: images/ir_top_func_VSS.png
 
-   Top, functional workload, VSS, from sign-off run ``top.ir`` (R18)
+   Top, functional workload, VSS, from sign-off run ``top.full`` (R22)
 
 2.4 Top, shift workload
 -----------------------
 
-Sign-off run ``top.ir_shift`` (R18), with the same log lines as in func and
+Sign-off run ``top.ir_shift`` (R22), with the same log lines as in func and
 these items of its report:
 
 ::
 
-   total       pass  111.3 mW on the run test=shift, mode shift, corner TT
+   total       pass  111.2 mW on the run test=shift, mode shift, corner TT
    period/clk  pass  the workload test=shift runs clk at 0.714 ns, and the mode shift signs it off at 0.714 ns
-   drop/VDD    pass  1.3394 % (at most 2), 9.38 mV at _40066_ (172.53, 101.25)
-   drop/VSS    pass  1.1379 % (at most 2), 7.96 mV at g_tile[3].u_memory.u_sram.u_macro (28.481, 34.032)
+   drop/VDD    pass  1.2389 % (at most 2), 8.67 mV at _36666_ (48.168, 116.91)
+   drop/VSS    pass  1.1747 % (at most 2), 8.22 mV at clkbuf_leaf_44__12190_ (48.06, 116.64)
 
 The shift bench runs ``clk`` at 0.714 ns, although the chip holds ``clk``
 still in shift, and each tile counts with its functional power, so these
@@ -172,11 +168,11 @@ figures hold more than the shift mode draws.
 
 .. figure:: images/ir_top_shift_VDD.png
 
-   Top, shift workload, VDD, from sign-off run ``top.ir_shift`` (R18)
+   Top, shift workload, VDD, from sign-off run ``top.ir_shift`` (R22)
 
 .. figure:: images/ir_top_shift_VSS.png
 
-   Top, shift workload, VSS, from sign-off run ``top.ir_shift`` (R18)
+   Top, shift workload, VSS, from sign-off run ``top.ir_shift`` (R22)
 
 3 Not done
 ==========

@@ -72,4 +72,9 @@ the level, macros left out.
                M4 to M7, trials                                        3,110
    R21  top    flat timing and own  +19.57  0         +4.67  n/a       n/a     6,849     ``r21-long-net-layers-flat-timing-and-drop``
                drop on R18 (own)                                               (top)
+   R22  top    route, first try,    -93.3   n/a       +4.7   9%        666     n/a       ``r22-read-copy-at-reset-and-new-layout``
+               ECO stopped (flow)
+   R22  top    ECO and sign-off     0.0     0         +5.9   7%        0       6,833     ``r22-read-copy-at-reset-and-new-layout``
+   R22  tile   sign-off PASS,       +21.7   0         +9.3   0         0       3,486     ``r22-read-copy-at-reset-and-new-layout``
+               rebuilt
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================
