@@ -24,7 +24,8 @@ Table 1 lists the clock pins and what the chip must give them.
    ==============  =====  ==========  ==================================================================
    ``clk``         west   1.4 GHz     core clock
    ``axi_clk``     north  700 MHz     ``clk`` divided by 2 in the chip, aligned to ``clk``
-   ``test_clk``    south  400 MHz     from the chip's test controller, asynchronous to ``clk``
+   ``test_clk``    south  400 MHz     from the chip's test controller, asynchronous to ``clk``; may be
+                                      stopped in func and mbist
    ==============  =====  ==========  ==================================================================
 
 The rising edges of ``clk`` and ``axi_clk`` must lie within 20 ps of each
@@ -69,7 +70,11 @@ controls every reset directly. While the block shifts, the chip must hold
 ``clk`` and ``axi_clk`` still.
 
 ``test_mode`` and ``mbist_mode`` may change only while all three resets are
-asserted. ``scan_en`` is static within a mode.
+asserted. ``scan_en`` is static within a mode. To leave shift, ``rst_n`` is
+asserted at least four ``test_clk`` cycles before ``test_rst_n``, so that
+the zone copies take it on the shift clocks. ``key_level_valid`` is then 0
+from the first ``clk`` edge after the change of mode, and the AXI outputs
+are at their reset values from the first ``axi_clk`` edge.
 
 4 Ports
 =======

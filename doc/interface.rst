@@ -250,7 +250,9 @@ Table 7 gives the STATUS fields. Bits not listed read 0 and ignore writes.
 
 BUSY is cleared by a core reset and not by an AXI reset. ABORTED is cleared
 by an AXI reset and by writing 1 to bit 1, and set by a core reset that finds
-BUSY at 1. A core reset with no command pending leaves it unchanged.
+BUSY at 1. A core reset with no command pending leaves it unchanged. If the
+AXI reset is in effect at or after the edge at which the core reset takes
+effect, ABORTED reads 0 after both.
 MBIST_DONE and MBIST_FAIL are 0 while ``mbist_mode`` is 0.
 
 6.3 COMMAND
@@ -296,7 +298,8 @@ k = 0 to 3.
 7 Response rules
 ================
 
-Every access gets OKAY unless a rule of Table 10 applies. An access refused
+A write is accepted when both its AW and W handshakes are done. Every access
+gets OKAY unless a rule of Table 10 applies. An access refused
 with SLVERR has no effect, and a refused read returns 0. Write strobes are
 honoured per byte in DATA j. COMMAND, STATUS and TCFG take the whole word
 whatever the strobes.
@@ -328,7 +331,8 @@ specification, and software must wait for ``s_axi_bvalid`` or
 
 Table 11 gives the outcome wherever two requests can meet on one address or
 resource. Where the order is free, the table says so, and both outcomes are
-correct.
+correct. A header enters after a response when the ``clk`` edge that samples
+it comes after the edge that raises that response's BVALID or RVALID.
 
 .. table:: Table 11. Outcomes of requests that meet
 
@@ -339,7 +343,10 @@ correct.
    profile word                                 header. Headers captured in R1 before that cycle read the old
                                                 word, headers captured after it read the new word. A word is
                                                 written whole, so no header sees part of a write. A header that
-                                                enters after BUSY reads 0 reads the new word.
+                                                enters after BUSY reads 0 reads the new word. An accepted
+                                                command is pending before its BVALID rises, so it runs at the
+                                                latest in the first cycle after that edge in which R1 holds no
+                                                valid header.
    header in every cycle and a command          The command waits without bound with BUSY at 1, and runs in
                                                 the first cycle with no header in R1.
    header and a boundary or depth write         A header uses the old or the new value of each register, decided
@@ -348,7 +355,8 @@ correct.
                                                 the new value is free. Every header that enters after the
                                                 write's BVALID uses the new value.
    write and read waiting in one cycle          The write is served first, so a read of the same address returns
-                                                the written value.
+                                                the written value. A read and a write that are outstanding
+                                                together otherwise are served in either order.
    second COMMAND write while one is pending    SLVERR. The pending command and COMMAND are unchanged.
    DATA j write while a command is pending      SLVERR. The register is unchanged.
    DATA j read during a read command            Returns the old or the loaded value, the order is free. After
@@ -392,7 +400,7 @@ edge 2. The core domain's registers take the reset through one more
 register in each zone, so they are reset from edge 3 and run normally from
 edge 3 after a release. The tile logic follows the core reset one cycle later
 again, because the tile registers its reset (section 3). A reset must be held low for at least eight cycles of
-its clock. With a shorter core reset, a transfer accepted in the window below
+its clock. With a shorter core reset, a transfer accepted at the edge given below
 can reach the configuration access after the reset has ended and be served
 normally. In ``test_mode`` the synchronizers are bypassed, so each pin drives its
 domain's reset directly, and the core reset still passes the zone registers,
@@ -402,11 +410,11 @@ from edge 1.
 header sampled at edge 3 is the first one accepted. ``s_axi_awready``,
 ``s_axi_wready`` and ``s_axi_arready`` are low during an AXI reset, and after
 an AXI release the first access is served normally. The slave samples the
-synchronized core reset on its own clock, so during a core reset the readies
-fall within one ``axi_clk`` cycle after the reset takes effect, and rise again
-within one ``axi_clk`` cycle after the release takes effect. A transfer
-accepted between the reset taking effect and the readies falling ends with
-SLVERR and has no effect.
+synchronized core reset on its own clock, so during a core reset its readies
+are low from the first ``axi_clk`` edge after the edge at which the reset
+takes effect, and a transfer accepted at that edge ends with SLVERR and has
+no effect. The readies rise again within one ``axi_clk`` cycle after the
+release takes effect.
 
 9.2 One domain alone
 --------------------
@@ -441,9 +449,10 @@ it is timed at its pin against that edge, with an input delay of at most
 ``test_mode`` and ``mbist_mode`` change only while ``rst_n``, ``axi_rst_n``
 and ``test_rst_n`` are all asserted.
 
-In mbist (``mbist_mode`` = 1) the BIST starts in the first cycle after the
-core reset is released. Counting that cycle as cycle 1, ``mbist_done`` is
-high by cycle 1,290 at the latest. ``mbist_fail`` bit t is set when the SRAM
+In mbist (``mbist_mode`` = 1) the BIST starts after the core reset is
+released. Counting the cycle after edge 0 of the core reset's release
+(section 9.1) as cycle 1, ``mbist_done`` is high by cycle 1,290 at the
+latest. ``mbist_fail`` bit t is set when the SRAM
 of tile t returned a wrong word. ``mbist_done`` and ``mbist_fail`` are
 cleared by the core reset and held at 0 while ``mbist_mode`` is 0, and
 otherwise hold their values. A core reset with ``mbist_mode`` still high runs

@@ -64,11 +64,15 @@ south margin. The stitch finds the group
 of each register by tracing its clock back to its clock mux.
 
 ``test_mode`` and ``mbist_mode`` change only while all three resets are
-asserted. ``test_rst_n`` must be released on a falling edge of ``test_clk``,
-and in shift it is timed at its pin against that edge with an input delay of
-at most 0.5 ns (interface specification, section 9.2). In test mode its
-synchronizer is bypassed, so the divider leaves reset at the next rising
-edge. That edge is edge 1, and it is an A edge (``shift_a`` rises). Rising
+asserted. To leave shift, ``rst_n`` is asserted at least four ``test_clk``
+cycles before ``test_rst_n``, so that the zone copies take it on the shift
+clocks. ``key_level_valid`` is then 0 from the first ``clk`` edge after the
+change of mode, and the AXI outputs are at their reset values from the first
+``axi_clk`` edge. ``test_rst_n`` must be released on a falling edge of
+``test_clk``, and in shift it is timed at its pin against that edge with an
+input delay of at most 0.5 ns (interface specification, section 9.2). In test
+mode its synchronizer is bypassed, so the divider leaves reset at the next
+rising edge. That edge is edge 1, and it is an A edge (``shift_a`` rises). Rising
 edges are counted from it in the rest of this document and in the generated
 description. Table 2 gives the edges after the release.
 

@@ -432,9 +432,11 @@ has the fan-out of one zone. Every copy is one register deep, so every zone
 leaves reset at the same edge, one edge after the synchronizer. The AXI
 slave samples the synchronizer itself on ``axi_clk``, so its readies fall no
 later than ``config_access`` enters reset. The copies are plain flops, like
-the synchronizers, so that in test mode they pass the tester's reset on and
-hold every zone in reset through a change of mode. Each SRAM's ``ce_in`` and
-``we_in`` are gated by its zone's reset as well as by ``test_mode``, so no
+the synchronizers, so that in test mode they pass the tester's reset on. The
+copies run on the shift clocks, which ``test_rst_n`` stops, so they hold every
+zone in reset through a change of mode only when the tester asserts ``rst_n``
+at least four ``test_clk`` cycles before ``test_rst_n``. Each SRAM's ``ce_in``
+and ``we_in`` are gated by its zone's reset as well as by ``test_mode``, so no
 command left in the registers by a scan shift reaches an SRAM. Each
 reset can be applied alone while the others run. A core reset clears the
 valids and the tile configuration and drops a pending command. An AXI reset

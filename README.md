@@ -212,9 +212,10 @@ shows its summary failing on made-up inputs.
     the tile-read flag for one cycle with its wait count at 0, which only
     raises an acknowledge that is already high and loads read data that the
     next access overwrites.
-  - `drain == 0` stuck at 1 in the BIST: `mbist_done` rises in cycle 1,281
-    instead of 1,283, after the last of the 1,280 operations and within
-    cycle 1,290; only a faulty SRAM, which the ports cannot make, would show
+  - `drain == 0` stuck at 1 in the BIST: `mbist_done` rises in cycle 1,284
+    instead of 1,286, counted as the interface specification's section 10
+    counts, after the last of the 1,280 operations and within cycle 1,290;
+    only a faulty SRAM, which the ports cannot make, would show
     a fail bit after it.
 - The locked limits give `test_rst_n` no budget in shift; the constraints
   time its release at the pin against the falling `test_clk` edge.
