@@ -165,5 +165,7 @@ The grid-only estimate is unchanged at 4.33% and 3.14% in func and 4.12% and
 =========
 
 The tile was not signed off in the shift workload's drop again: it is the
-same layout as R13 (0.026%). Clean-clone CI ran once on the final commit
-of this run, as the run table gives.
+same layout as R13 (0.026%). The continuous integration's ``.ci/run`` ran
+once, from a fresh clone of commit 89c47a5 with an empty home folder, and
+passed in 42 minutes; its ECO stage printed the same output lines as the
+build of this run.
