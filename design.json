@@ -78,7 +78,8 @@
    "+test=ranges",
    "+test=splitter",
    "+test=random",
-   "+test=reset_copy"
+   "+test=reset_copy",
+   "+test=mode_change"
   ]
  },
  "spec": "doc/spec.rst",

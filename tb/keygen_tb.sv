@@ -2640,6 +2640,128 @@ module keygen_tb;
   endtask
 
   // ==========================================================================
+  // Run: mode_change
+  // ==========================================================================
+
+  // a random word unlike both in every 32-bit word
+  function automatic logic [255:0] word_unlike(input logic [255:0] first, input logic [255:0] second);
+    logic [255:0] word = rand256();
+    for (int j = 0; j < 8; j++)
+      while (word[32*j +: 32] === first[32*j +: 32] || word[32*j +: 32] === second[32*j +: 32])
+        word[32*j +: 32] = rand32();
+    return word;
+  endfunction
+
+  // Every pin falls at one tick, which is also a clk falling edge, so rst_n
+  // and axi_rst_n are first sampled at the same clk edge.
+  task automatic all_resets_low();
+    @(axi_tick);
+    axi_epoch++;
+    rst_n         = 1'b0;
+    axi_rst_n     = 1'b0;
+    test_rst_n    = 1'b0;
+    command_known = 0;
+    core_fall[1]  = core_fall[0];
+    core_rise[1]  = core_rise[0];
+    core_fall[0]  = edge_count + 1;
+    core_rise[0]  = FAR;
+    cfg_clear_at  = edge_count + 1 - 3;
+    axi_fall      = edge_count + 1;
+    axi_rise      = FAR;
+    #(SETTLE);
+    axi_idle();
+  endtask
+
+  task automatic drive_mode_pin(input bit use_test, input bit level);
+    if (use_test) begin
+      if (test_mode && !level) suspend_until = edge_count + 8;
+      test_mode    = level;
+      scan_en      = 1'b0;
+      axi_on_shift = level;
+      return;
+    end
+    mbist_mode = level;
+
+    // No stored word is trusted once the BIST has held the SRAM pins.
+    if (level)
+      for (int t = 0; t < TILES; t++)
+        for (int p = 0; p < 64; p++) mem_known[t][p] = 0;
+  endtask
+
+  // Read of tile 3 profile 12 waiting behind headers of profile 40 while the
+  // resets fall, with the mode pin first sampled at edge offset of rst_n
+  task automatic mode_meets_pending_read(input bit use_test, input int offset);
+    logic [255:0] loaded;
+    logic [255:0] staged;
+    logic [255:0] header_word;
+    logic [255:0] readback;
+    logic [31:0]  status;
+    realtime      fall_time;
+    int           reset_edge;
+    string        where;
+    string        problems = "";
+
+    loaded      = rand256();
+    staged      = word_unlike(loaded, loaded);
+    header_word = word_unlike(loaded, staged);
+
+    // words in place
+    sram_write(3, 12, loaded);
+    sram_write(3, 40, header_word);
+    stage_word(staged);
+
+    // read held back by a header in every cycle
+    pool         = '{40};
+    traffic_mode = 1;
+    cycles(20);
+    reg_write(A_COMMAND, command_word(0, 3, 12));
+    last_command  = command_word(0, 3, 12);
+    command_known = 1;
+    reg_read(A_STATUS, status);
+    if (status[0] !== 1'b1)
+      problems = {problems, $sformatf("; STATUS 0x%08h before the resets, BUSY clear", status)};
+
+    // mode change under all three resets
+    all_resets_low();
+    fall_time  = $realtime;
+    reset_edge = edge_count + 1;
+    while (edge_count < reset_edge + offset - 1) @(negedge clk);
+    drive_mode_pin(use_test, 1'b1);
+    cycles(20);
+    drive_mode_pin(use_test, 1'b0);
+    cycles(4);
+
+    // At the early offsets 24 clk cycles fall short of the eight test_clk
+    // cycles that test_rst_n must stay low, so the release waits for them.
+    if ($realtime < fall_time + 16 * TEST_HALF) #(fall_time + 16 * TEST_HALF - $realtime);
+    suspend_until = edge_count + 8;
+    resets_high();
+
+    // outcome, headers still running
+    reg_read(A_STATUS, status);
+    read_back_data(readback);
+
+    where = $sformatf("%s first sampled high at edge %0d of the three resets (edge 0 = clk edge %0d, rst_n first sampled low), read of tile 3 profile 12 pending behind headers of profile 40",
+                      use_test ? "test_mode" : "mbist_mode", offset, reset_edge);
+    if ((status & STATUS_MASK) !== 32'h0)
+      problems = {problems, $sformatf("; STATUS 0x%08h after the release, expected BUSY and ABORTED clear", status)};
+    if (readback !== staged && readback !== loaded)
+      problems = {problems, $sformatf("; DATA 0 to 7 read %s, expected %s", word_labels(readback, loaded, staged, header_word),
+                                      expected_labels(1, 1))};
+    if (problems != "") fail({"mode_change: ", where, problems, LABEL_KEY});
+
+    // back to func with no traffic
+    traffic_mode = 0;
+    quiet_pipeline();
+    set_mode(0, 0, 0);
+  endtask
+
+  task automatic test_mode_change();
+    for (int offset = 0; offset <= 5; offset++) mode_meets_pending_read(0, offset);
+    mode_meets_pending_read(1, 1);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
 
@@ -2700,6 +2822,7 @@ module keygen_tb;
       "splitter": test_splitter();
       "random":   test_random();
       "reset_copy": test_reset_copy();
+      "mode_change": test_mode_change();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(20);
