@@ -265,10 +265,12 @@ copied 32 bits a cycle into the staging registers and the other word
 registers. Only the selected word register drives its readout, and the four
 readouts of an SRAM column are ORed into one 32-bit bus, so only 32-bit buses
 run along the SRAM columns and across the tile columns. BUSY clears once all
-eight words are copied, ten edges after the SRAM read. A read has run only
-if its SRAM was enabled at that edge. The SRAM's enable is taken away while
-its zone's core reset is asserted, so a core reset that takes effect at the
-read edge drops the command and starts no copy. Once the SRAM has been read,
+eight words are copied, ten edges after the SRAM read. A command runs, and
+a read has run, only at an edge at which the SRAM takes commands, which
+needs its zone's core reset released and both ``test_mode`` and
+``mbist_mode`` low. Otherwise
+the command stays pending, so a core reset that takes effect at that edge
+drops it and starts no copy. Once the SRAM has been read,
 the copy runs to its end through a reset of either domain or of both. The
 copy state therefore has no reset, and any core reset clears it within ten
 edges, since it holds the read start low. The staging registers and the

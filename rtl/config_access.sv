@@ -97,6 +97,7 @@ module config_access #(
   logic             command_refused;
   logic             tile_refused;
   logic             access_start;
+  logic             command_enable;
   logic             execute;
 
   logic             read_start;
@@ -122,11 +123,13 @@ module config_access #(
 
   assign access_start = request & request_settled & !acknowledge & !tile_reading;
 
-  // The command runs in the first cycle in which R1 holds no header. A read
-  // has run only where the SRAM was enabled, and the SRAM wrapper takes its
-  // enable away in the cycle in which the zone's core reset is asserted.
-  assign execute    = command_armed & !port_valid;
-  assign read_start = execute & !command_write & rst_n;
+  // The command runs in the first cycle in which R1 holds no header and the
+  // SRAM takes commands. The SRAM wrapper gives its inputs to the BIST in
+  // mbist and blocks them in test mode and in the zone's core reset, so a
+  // command that meets any of these has not run and stays pending.
+  assign command_enable = rst_n & !test_mode & !mbist_mode;
+  assign execute        = command_armed & !port_valid & command_enable;
+  assign read_start     = execute & !command_write;
 
   // ---------------------------------------------------------------------------
   // Read values
