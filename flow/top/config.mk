@@ -94,8 +94,10 @@ export MACRO_ROWS_HALO_Y = 2
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 
 # The synchronizers and the zone copies of the core reset stay plain flops,
-# so that in test mode the copies pass the tester's reset on and hold every
-# zone in reset through a mode change.
+# so that in test mode the copies pass the tester's reset on. They run on the
+# shift clocks, which test_rst_n stops, so they hold every zone in reset
+# through a mode change only when rst_n falls at least four test_clk cycles
+# before test_rst_n.
 export SCAN_EXCLUDE = *sync* *rst_n?_DFF_P_
 
 # =============================================================================
