@@ -1,6 +1,8 @@
 # =============================================================================
-# pre_global_route.tcl : setup repair only on route estimates
+# pre_global_route.tcl : field branches, then setup repair only
 # =============================================================================
+
+source $::env(TOP_FIELD_BRANCH)
 
 # The flow repairs slew, load and wire length on the global route before it
 # repairs timing. On the top's estimates that step cuts thousands of nets
