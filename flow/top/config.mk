@@ -52,12 +52,10 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Track reserves by layer for global routing, repeaters on the east field
-# branches, and no hold repair on the global route (pre_global_route.tcl,
-# field_branch.tcl)
+# Track reserves by layer for global routing, and no hold repair on the
+# global route (pre_global_route.tcl)
 export FASTROUTE_TCL        = $(TOP_FLOW_DIR)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/pre_global_route.tcl
-export TOP_FIELD_BRANCH     = $(TOP_FLOW_DIR)/field_branch.tcl
 
 # =============================================================================
 # Floorplan

@@ -1,8 +1,6 @@
 # =============================================================================
-# pre_global_route.tcl : field branches, then setup repair only
+# pre_global_route.tcl : setup repair only on route estimates
 # =============================================================================
-
-source $::env(TOP_FIELD_BRANCH)
 
 # The flow repairs slew, load and wire length on the global route before it
 # repairs timing. On the top's estimates that step cuts thousands of nets

@@ -175,8 +175,7 @@ $(TOP_BUILD)/$(TOP_TOP).cts.def: $(TOP_BUILD)/stamps/cts
 .PHONY: route-top
 route-top: $(TOP_BUILD)/stamps/route
 
-$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/cts $(call hashed,top,$(TOP_CONFIG) flow/top/fastroute.tcl flow/top/pre_global_route.tcl flow/top/field_branch.tcl \
-                             tools/hooks/top_post_route.tcl)
+$(TOP_BUILD)/stamps/route: $(TOP_BUILD)/stamps/cts $(call hashed,top,$(TOP_CONFIG) flow/top/fastroute.tcl flow/top/pre_global_route.tcl tools/hooks/top_post_route.tcl)
 
 # =============================================================================
 # ECO on the routed top
