@@ -40,6 +40,20 @@ if {[llength $strings]} {
 puts "place_repair: [llength $strings] buffers of slew strings taken out"
 
 # -----------------------------------------------------------------------------
+# Nets of test_mode
+# -----------------------------------------------------------------------------
+# The layout holds test_mode at 0 by case analysis, so the nets of its cone
+# are constants that the estimates leave without wires and the repairs leave
+# as synthesis made them. The sign-off checks slew on every pin, and in R23
+# one inverter of test_mode drove 21 SRAM enable gates across the die with
+# 3 ns of slew. The cone is repaired for slew, load and wire length with the
+# case analysis taken off, and then held at 0 again.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+
+# -----------------------------------------------------------------------------
 # Setup
 # -----------------------------------------------------------------------------
 estimate_parasitics -placement
