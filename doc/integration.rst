@@ -104,9 +104,7 @@ whose arrival on the final layout is taken as that mean.
    ==============  ================================  =====  ==========================  =======  ===========
 
 The constraints take each input as driven by a ``BUFx2_ASAP7_75t_R`` and
-each output as loaded with 10 fF. The 0.5 ns of ``test_rst_n`` is set by the
-constraints alone, because the locked limits give it no budget, and the
-sign-off lists it as an open item. Outside its own modes a port of Table 3
+each output as loaded with 10 fF. Outside its own modes a port of Table 3
 is bounded within one ``test_clk`` period (2,500 ps) and has no hold check. ``mbist_done`` and
 ``mbist_fail`` are static levels, bounded within one ``clk`` period (714 ps)
 from their registers. ``rst_n`` and ``axi_rst_n`` are asynchronous and
