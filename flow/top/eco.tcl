@@ -11,6 +11,8 @@
 # ECO_REMOVE (cells to remove, one a line), ECO_DONT_USE, ECO_HOLD_MARGIN
 # (ps), ECO_HOLD_HOOK (optional script that repairs hold in place of the
 # plain repair_timing), ECO_REPAIR (0 leaves the repair out),
+# ECO_LIMIT_REPAIR (0 leaves its slew and load part out), ECO_SETUP_MARGIN
+# (ps, the aim of the sizing of setup ends that still miss),
 # ECO_SLEW_SETUP_GUARD (ps), ECO_SLEW_REPEATERS (0 leaves the repeaters
 # out), ECO_SLEW_REPEATER (cell), ECO_SLEW_REPEATER_GUARD (ps),
 # ECO_ROUTE_ITERATIONS,
@@ -329,39 +331,45 @@ if {$::env(ECO_REPAIR)} {
   }
 
 
-  # A repaired net is routed anew, and in the crowded channels its new wires
-  # can run far slower than the estimate: on R09 a buffered field net to a
-  # tile pin gained 134 ps. So nets whose paths have less setup slack than
-  # ECO_SLEW_SETUP_GUARD keep their slew misses, and are listed.
-  set bad {}
-  set spared {}
-  foreach name [limit_nets] {
-    set slack [net_setup_slack $name]
-    if {$slack < $::env(ECO_SLEW_SETUP_GUARD)} {
-      lappend spared [format "%s (%.1f ps)" $name $slack]
-    } else {
-      lappend bad $name
+  # With ECO_LIMIT_REPAIR at 0 the slew and load repair is left out and
+  # only hold and the last setup misses are mended.
+  if {$::env(ECO_LIMIT_REPAIR)} {
+    # A repaired net is routed anew, and in the crowded channels its new wires
+    # can run far slower than the estimate: on R09 a buffered field net to a
+    # tile pin gained 134 ps. So nets whose paths have less setup slack than
+    # ECO_SLEW_SETUP_GUARD keep their slew misses, and are listed.
+    set bad {}
+    set spared {}
+    foreach name [limit_nets] {
+      set slack [net_setup_slack $name]
+      if {$slack < $::env(ECO_SLEW_SETUP_GUARD)} {
+        lappend spared [format "%s (%.1f ps)" $name $slack]
+      } else {
+        lappend bad $name
+      }
     }
-  }
-  set bad [lsort $bad]
-  puts "eco: [llength $spared] nets over a limit left alone, with under $::env(ECO_SLEW_SETUP_GUARD) ps of setup slack: [join $spared {, }]"
-  set keep {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
+    set bad [lsort $bad]
+    puts "eco: [llength $spared] nets over a limit left alone, with under $::env(ECO_SLEW_SETUP_GUARD) ps of setup slack: [join $spared {, }]"
+    set keep {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[lsearch -sorted $bad [$net getName]] < 0 && ![$net isDoNotTouch]} {
+        lappend keep $net
+      }
     }
-    if {[lsearch -sorted $bad [$net getName]] < 0 && ![$net isDoNotTouch]} {
-      lappend keep $net
+    foreach net $keep {
+      $net setDoNotTouch 1
     }
+    repair_design
+    foreach net $keep {
+      $net setDoNotTouch 0
+    }
+    puts "eco: repair_design on [llength $bad] nets over a slew or load limit, [llength [limit_nets]] nets over one left; [scene_line] ([step_time])"
+  } else {
+    puts "eco: slew and load repair left out ([step_time])"
   }
-  foreach net $keep {
-    $net setDoNotTouch 1
-  }
-  repair_design
-  foreach net $keep {
-    $net setDoNotTouch 0
-  }
-  puts "eco: repair_design on [llength $bad] nets over a slew or load limit, [llength [limit_nets]] nets over one left; [scene_line] ([step_time])"
 
   # The HB delay cells are freed for hold repair as in the route stage.
   set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
@@ -404,6 +412,19 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 set_dont_use $delay_cells
 puts "eco: delay cells at $padded stubborn ends: [scene_line] ([step_time])"
+
+# Setup ends that still miss are mended by sizing alone, so that no new
+# cell has to find room in the routed channels.
+set setup_misses 0
+foreach scene $scenes {
+  if {[worst_slack -max -scene $scene] < 0} {
+    incr setup_misses
+  }
+}
+if {$setup_misses > 0} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence size
+}
+puts "eco: setup sizing in $setup_misses scenes that miss: [scene_line] ([step_time])"
 
 } else {
   puts "eco: hold, slew and load repair left out ([step_time])"

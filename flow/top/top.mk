@@ -205,11 +205,16 @@ TOP_ECO_KEEP        := 15
 TOP_ECO_HOLD_MARGIN := 5
 TOP_ECO_SLEW_GUARD  := 150
 
-# The hold, slew and load repair is left out. On R11 the route stage ended
-# with no router violation, and the repair of 39 nets over a slew limit left
-# 42, which three rounds of re-routing their nets brought only to 30. The
-# removal of hold cells and the scan_out port buffers routed clean.
-TOP_ECO_REPAIR      := 0
+# Hold is repaired, and setup ends that still miss are sized with
+# TOP_ECO_SETUP_MARGIN ps in hand, because the R23 route stage left a field
+# port's clock gate 4.2 ps short of setup and key outputs 5.5 ps short of
+# hold at FF. The slew and load part is left out: on R11 the route stage
+# ended with no router violation, and the repair of 39 nets over a slew
+# limit left 42, which three rounds of re-routing their nets brought only to
+# 30. The removal of hold cells and the scan_out port buffers routed clean.
+TOP_ECO_REPAIR       := 1
+TOP_ECO_LIMIT_REPAIR := 0
+TOP_ECO_SETUP_MARGIN := 5
 
 # Loads over the slew limit can get a repeater halfway from their driver
 # where their paths have TOP_ECO_SLEW_REPEATER_GUARD ps of setup slack. The
