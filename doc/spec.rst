@@ -28,7 +28,7 @@ controller sit in the top.
 
 The ports and registers are specified in the interface specification.
 
-This specification describes the design as laid out in run R22, whose
+This specification describes the design as laid out in run R23, whose
 sign-off gives SIGNOFF PASS for the tile and leaves the top open on the
 items listed in the README.
 

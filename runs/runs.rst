@@ -77,4 +77,12 @@ the level, macros left out.
    R22  top    ECO and sign-off     0.0     0         +5.9   7%        0       6,833     ``r22-read-copy-at-reset-and-new-layout``
    R22  tile   sign-off PASS,       +21.7   0         +9.3   0         0       3,486     ``r22-read-copy-at-reset-and-new-layout``
                rebuilt
+   R23  top    global route, trial  -139.4  n/a       n/a    9.7%      n/a     n/a       ``r23-command-enable-and-field-branch-trials``
+               a, stopped (flow)
+   R23  top    route, trial b,      n/a     n/a       n/a    7.5%      131     n/a       ``r23-command-enable-and-field-branch-trials``
+               stopped (flow)
+   R23  top    ECO, trial c,        -8.1    n/a       +5.2   7.4%      209     n/a       ``r23-command-enable-and-field-branch-trials``
+               stopped (flow)
+   R23  top    ECO and sign-off     0.0     0         +5.5   7%        0       6,944     ``r23-command-enable-and-field-branch-trials``
+   R23  tile   sign-off PASS        +21.7   0         +9.3   0         0       3,486     ``r23-command-enable-and-field-branch-trials``
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================

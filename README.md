@@ -8,38 +8,38 @@ hardened key-builder tiles, each with its own 64 x 256 profile SRAM, sit under
 one top with an AXI4-Lite slave, memory BIST and a staggered-phase scan
 controller. It is built in ASAP7 for 1.4 GHz at SS (0.63 V, 100 C).
 
-![Routed top: eight tiles in two columns, each SRAM beside its tile](runs/images/keygen_top_routed_r22.png)
+![Routed top: eight tiles in two columns, each SRAM beside its tile](runs/images/keygen_top_routed_r23.png)
 
-The picture is the routed top of run R22 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
+The picture is the routed top of run R23 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
 
-**The design is not signed off.** `make signoff` ran on run R22, which
-rebuilt both levels after the read-copy mend of `config_access` from an
-empty build folder in the working checkout (not a fresh clone), so it
-found every stage built and ran the sign-offs and checks: SIGNOFF
-PASS for the tile, SIGNOFF OPEN for the top with every open item listed,
-and every own check passed or listed (17 lines: two verdicts and 15 own
-checks). The top closes its detailed route with no router violation after
-its ECO stage, and its whole sign-off passes setup and hold in every mode
-at SS and FF, clocks and port skew, the static drop, routing, DRC, LVS,
-power, the testbench on RTL and netlists, coverage and mutants. It stays
-open on two classes: 103 pins over the slew limit, and the budget of
-`test_rst_n`, which the specification's limits do not give; two tool rows
-stay open as well. Of the project's own checks, flat timing, the scan
-description and the final layout's drop at 1.25 times pass, and the
-grid-only drop estimate misses the top's share. The flat-timing checker
-was corrected after that run for a negative-zero slack and passed again on
-its own (run record R22). Every miss is listed in `signoff/pending` and
-below.
+**The design is not signed off.** `make signoff` ran on run R23, which laid
+out the top again after the command-enable mend of `config_access`, in the
+working checkout (not a fresh clone) whose build folder held every stage,
+so it ran the sign-offs and checks: SIGNOFF PASS for the tile, SIGNOFF OPEN
+for the top with every open item listed, and every own check passed or
+listed (17 lines: two verdicts and 15 own checks). The top closes its
+detailed route with no router violation after its ECO stage, and its whole
+sign-off passes setup and hold in every mode at SS and FF, clocks and port
+skew, the port budgets with that of `test_rst_n`, the static drop, routing,
+DRC, LVS, power, the testbench on RTL and netlists, coverage and mutants.
+It stays open on one class, 125 pins over the slew limit, and on two tool
+rows. Of the project's own checks, flat timing, the scan description and
+the final layout's drop at 1.25 times pass, and the grid-only drop
+estimate misses the top's share. Every miss is listed in `signoff/pending`
+and below.
 
 **Release 1.0 is commit 51fd170**, tagged `release-1.0`, made from the R18
-layout (run R19). It predates the read-copy mend, and is not signed off.
-R22 is the layout of record since; no release has been tagged from it.
+layout (run R19). It predates the read-copy and command-enable mends, and
+is not signed off. R23 is the layout of record since; no release has been
+tagged from it or from R22.
 
 The RTL was frozen at commit 5fb7ef1. It changed after freeze for the word
 registers beside the SRAMs and the zone copies of the core reset (R10, with
 reasons in the design review, section 4), and for the read copy of
 `config_access`, which a core reset at the SRAM read edge or resets of both
-domains upset (R22); the last commit that changed `rtl/` is 273c466. The
+domains upset (R22), and for its command start, which a change of mode
+under the resets upset (R23); the last commit that changed `rtl/` is
+1b607f9. The
 die outline that the tiles' 62% starting utilization
 gives is 338.958 x 245.430 um (83,190 um2), with a tile of 106.812 x 47.790
 um (5,105 um2), as derived in section 12.2 of the specification.
@@ -47,8 +47,8 @@ um (5,105 um2), as derived in section 12.2 of the specification.
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-in run R22, which rebuilt both levels from an empty build folder, reproduced
-the tile of R13 and ran `make signoff` on the new top. "Sign-off" figures come from the sign-off
+in run R23, which laid out the top again, kept the tile of R13 and ran
+`make signoff` on both. "Sign-off" figures come from the sign-off
 command on the final layouts, "flow" figures from the layout flow's own
 timing, and "own" figures from the project's scripts.
 
@@ -56,22 +56,22 @@ timing, and "own" figures from the project's scripts.
 |---|---|---|---|---|
 | Throughput | 1.0 header a cycle, 1.34 Gpps | 1.0 a cycle at 1.4 GHz (1.40 Gpps), testbench | same | met |
 | Latency, west to east | fixed, at most 11 cycles | 3 edges in the tile | 7 cycles, every profile | met |
-| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | 0.0 ps in func and mbist at a scan lockup latch that borrows 109 ps of its 338 ps; +19.3 ps at the worst flop or gate (sign-off) | met |
-| Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | +5.9 ps at FF and +13.5 ps at SS, every mode (sign-off) | met |
-| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +531.1 ps (sign-off) | met |
-| Flat timing across the hierarchy | 0 ps or better | | final netlists with the sign-off's SPEF of both levels, single-input switching: setup 0.00 ps at SS in func and mbist (the same lockup latch), +531.08 ps in shift; hold +13.49 ps at SS and +5.91 ps at FF in every mode; the 4 listed unconstrained endpoints in shift, flops on stopped clocks, and no other (own) | met |
+| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | 0.0 ps in func and mbist at a scan lockup latch that borrows time; +16.4 ps at the SRAM of tile 0 and +22.7 ps at the worst flop or gate (sign-off) | met |
+| Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | +5.5 ps at FF and +14.1 ps at SS, every mode (sign-off) | met |
+| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +421.2 ps (sign-off) | met |
+| Flat timing across the hierarchy | 0 ps or better | | final netlists with the sign-off's SPEF of both levels, single-input switching: setup 0.00 ps at SS in func and mbist (the same lockup latch), +421.09 ps in shift; hold +14.08 ps at SS and +5.48 ps at FF in every mode; the 4 listed unconstrained endpoints in shift, flops on stopped clocks, and no other (own) | met |
 | Routing | no violation, no open | 0 violations (sign-off) | 0 router violations after the ECO stage, 0 opens, 0 shorts; DRC and LVS clean (sign-off) | met |
-| Slew, load, fanout | Liberty's limits | met (sign-off) | 103 pins over the slew limit at SS, 883 ps worst, 66 of them at the east R2 banks (31 and 563 ps on R18, after three attempts there: R11, R20, R21); load and fanout met (sign-off) | top miss |
+| Slew, load, fanout | Liberty's limits | met (sign-off) | 125 pins over the slew limit at SS, 786 ps worst, 71 of them at the east R2 banks (31 and 563 ps on R18, 103 and 883 ps on R22; four attempts failed: R11, R20, R21, R23); load and fanout met (sign-off) | top miss |
 | Port registers' clock skew | 125 ps from the mean | met (sign-off) | met (sign-off) | met |
-| SLVT share | at most 28% of instances | 8.6% (own) | 7.8%, 3,842 of 49,441 (own) | met |
-| Hold buffers | under 7% of cell area | 4.53% (own) | 5.36%, 4,876 cells (own) | met |
-| Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 33.5% (own) | met |
+| SLVT share | at most 28% of instances | 8.6% (own) | 9.4%, 4,574 of 48,867 (own) | met |
+| Hold buffers | under 7% of cell area | 4.53% (own) | 4.22%, 3,925 cells (own) | met |
+| Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 34.0% (own) | met |
 | Top channels | at most 12 um | | widest 11.95 um (own) | met |
-| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.68% VDD and 1.65% VSS (sign-off); shift 1.24% VDD and 1.17% VSS (sign-off, shift workload run); grid alone at 1.25 x estimate 4.33% func and 4.12% shift on VDD against 2.5% (own); final layout at 1.25 x the sign-off's instance power, currents at 0.70 V, 2.47% VDD and 2.28% VSS func, 1.80% and 1.64% shift, against 2.5% (own) | grid estimate miss (own) |
+| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.60% VDD and 1.40% VSS (sign-off); shift 1.35% VDD and 1.14% VSS (sign-off, shift workload run); grid alone at 1.25 x estimate 4.49% func and 4.28% shift on VDD against 2.5% (own); final layout at 1.25 x the sign-off's instance power, currents at 0.70 V, 2.19% VDD and 1.89% VSS func, 1.82% and 1.59% shift, against 2.5% (own) | grid estimate miss (own) |
 | Scan chains | 40, balanced within 5% | 5 chains of 542 to 543 (own) | 40 chains of 735 to 739, 0.54% (own); all 40 shift in the final netlists, 1,608 `test_clk` edges (own) | met |
 | Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault fails only its SRAM (own) | met |
 | Known outputs after reset | no X on a control output | | none in 204 samples through reset release and idle, nor in the 1,647 of the whole run (own) | met |
-| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.5 mW func, 111.2 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
+| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.8 mW func, 111.5 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 28 of 30, 18 of 20 (sign-off) | met |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% (sign-off) | met |
 
@@ -150,39 +150,38 @@ shows its summary failing on made-up inputs.
 
 ## Open items
 
-- Slew at the top: 103 pins over the 320 ps limit at SS (883 ps worst) on
-  R22. 66 are D pins of the east R2 banks 2 and 3 in the middle gap, each on
-  a three-pin field-bus net whose last repair buffer stands in the row
-  channel between tiles 1 and 2 and reaches both banks along the middle gap,
-  60 to 70 um east and then 60 to 80 um north and south; 30 are inputs of
-  repair buffers. Every path through them has 24 ps of setup or more. R18,
-  before the read-copy mend, had 31 such pins (563 ps worst) on two-pin nets
-  between repair buffers at the junctions of the middle gap and of the
-  channel west of tile 4. Three attempts failed on R18: the ECO slew repair
-  of R11, repeaters halfway on 34 loads in the ECO of R20, and in R21, before
-  detailed routing, long nets held to M4 to M7. A next attempt would give
-  each east R2 bank its own driver of the field bus, as the R1 to R2 split
-  already does for the tiles.
+- Slew at the top: 125 pins over the 320 ps limit at SS (786 ps worst) on
+  R23. 71 are D pins of the east R2 banks 2 and 3 in the middle gap, most
+  on field-bus nets driven from west of the gap, 26 of them three-pin nets
+  that reach both banks; 44 are inputs of repair buffers. R18 had 31 such
+  pins (563 ps worst) and R22 103 (883 ps). Four attempts failed: the ECO
+  slew repair of R11, repeaters halfway on 34 loads in the ECO of R20, long
+  nets held to M4 to M7 before detailed routing in R21, and in R23 drivers
+  of their own for the east bank branches, which either overfilled the
+  global route or left the detailed route open at the middle junction (run
+  record R23). The junction of the middle row channel with the gap is the
+  die's most crowded place, and every trial that added cells or wires there
+  broke its route.
 - The `test_clk` port skew and the top's drop were closed in R18 (run
   record R16 to R18): the channel flops hang from the divider's own clock
   net, and the leaf clock buffers of fenced registers stand inside their
   fences.
-- The grid-only drop run at 1.25 times the estimate gives 4.33% on VDD
-  and 3.14% on VSS in func, and 4.12% and 2.96% in shift, against the top's
-  2.5% (`make grid-ir-top grid-ir-shift-top`, R22, on the floorplan of R13).
+- The grid-only drop run at 1.25 times the estimate gives 4.49% on VDD
+  and 3.25% on VSS in func, and 4.28% and 3.06% in shift, against the top's
+  2.5% (`make grid-ir-top grid-ir-shift-top`, R23, on the floorplan of R13).
   Its estimate puts 15 mW in a tile against the 4.58 mW that the tile's
   sign-off measures, and the worst drop lies in the SRAM-to-tile channel of
   tile 0.
 - The project's own drop analysis of the final layout, at 1.25 times the
   power that the sign-off finds for each instance and with the currents at
   that power's TT supply of 0.70 V (`make final-ir-top final-ir-shift-top`),
-  passes on R22 with 2.47% on VDD and 2.28% on VSS in func, 0.03 points
-  inside the top's 2.5%, and 1.80% and 1.64% in shift. The sign-off's check
-  reads 1.68% on VDD at workload power. Its grid model makes the M1 and M2
+  passes on R23 with 2.19% on VDD and 1.89% on VSS in func, and 1.82% and
+  1.59% in shift. The sign-off's check reads 1.60% on VDD at workload
+  power. Its grid model makes the M1 and M2
   rails about 1.5 times more conductive along their length than the metals
   are (R21), so the own analysis is the stricter and stays the check.
 - Flat timing of both final netlists with the sign-off's SPEF of both
-  levels meets setup and hold in every mode on R22. Its worst functional
+  levels meets setup and hold in every mode on R23. Its worst functional
   setup is a scan lockup latch that borrows time, at 0.00 ps. The four flops
   of the core and AXI reset synchronizers in shift, whose clocks the tester
   stops, have no check; they are listed with their reason, and any other
@@ -199,7 +198,7 @@ shows its summary failing on made-up inputs.
   runs through the tiles, so none was built. The scan shift simulation of
   the final netlists and the equivalence tool's proof of the top stand in.
 - Mutants at the top: the draw has 30 in all and 20 in control logic, with
-  bars of 85% and 70%, and R22 catches 28 and 18. The four survivors change
+  bars of 85% and 70%, and R23 catches 28 and 18. The four survivors change
   nothing that the interface specification defines at the ports:
   - `!acknowledge` stuck at 1 in the AXI write start: in the functional mode
     the acknowledge always falls one core cycle after the request, before
@@ -217,8 +216,6 @@ shows its summary failing on made-up inputs.
     counts, after the last of the 1,280 operations and within cycle 1,290;
     only a faulty SRAM, which the ports cannot make, would show
     a fail bit after it.
-- The locked limits give `test_rst_n` no budget in shift; the constraints
-  time its release at the pin against the falling `test_clk` edge.
 - Builds with fewer than eight tiles: the top floorplan places exactly eight
   tiles and SRAMs, so a build with 5 to 7 tiles stops there
   (`floorplan/tiles-5-7`), and on a trial netlist at six tiles the chains
