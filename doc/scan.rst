@@ -213,7 +213,8 @@ Table 6 lists the registers that stay plain flops.
    phase divider of ``test_controller``  it makes the shift clocks and runs on ``test_clk``
    scan-out channel flops                they run on ``test_clk`` and end the chains
    zone copies of the core reset         in test mode they pass the tester's reset on, so every zone
-                                         stays in reset through a change of mode
+                                         stays in reset through a change of mode made in the order
+                                         of section 2
    ====================================  ===========================================================
 
 Synchronizers are recognised by ``sync`` in their instance path and the zone
