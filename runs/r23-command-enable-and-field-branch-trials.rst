@@ -155,3 +155,7 @@ to 4.49% on VDD in func, with the registers that spread its top power. The
 probe of section 3 ran at seven threads in a scratch clone of commit
 1b607f9, so its figures are not those of a build at the default eight. The trials of section 2 ran in the build folder and
 were stopped, so no sign-off ran on them.
+
+The continuous integration's ``.ci/run`` ran once, from a fresh clone of
+commit a33dc4f with an empty home folder, and passed in 36 minutes. Its ECO
+stage printed the same output lines as the build of this run.
