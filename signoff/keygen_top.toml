@@ -57,11 +57,15 @@ sdc  = ["constraints/top/mbist.sdc"]
 # =============================================================================
 # Chains, lockup latches and the scan-out channels are stitched by
 # placement, so the functional mode is compared with the RTL.
+# The tiles' scan_in pins, which the RTL ties low, are driven by the ends of
+# the top segments in the netlist. They are held low as in the RTL: with
+# scan_en low the tile reads them only at the scan inputs of its flops,
+# which the tile's own comparison leaves unread.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "keygen_tile/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in after the floorplan, and the 40 chains, their lockup latches and the 20 scan-out channel flops and muxes are stitched after global placement; the RTL ties scan_out to 0"
+reason = "scan flops are swapped in after the floorplan, and the 40 chains, their lockup latches and the 20 scan-out channel flops and muxes are stitched after global placement; the RTL ties scan_out and each tile's scan_in to 0"
 
 [[allow]]
 what   = "latch"
