@@ -179,6 +179,57 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   incr fenced
 }
+
+# -----------------------------------------------------------------------------
+# Clock buffers off the row ends
+# -----------------------------------------------------------------------------
+# The rows stop 2 um short of every macro and the M5 straps that fall in a
+# keep-out are cut, so a row can end up to 4.2 um of M1 and M2 rail beyond
+# its last strap pair. Two clock buffers at such an end, in the channel
+# beside tile 3, gave the top's worst drop, 2.37% on VSS against the top's
+# 2.0% (R24 trial). A clock buffer, which switches twice every cycle, that
+# stands more than 3 um from the nearest M5 pair along its row is moved to
+# 1 um from that pair, on its own side, before legalizing. Those in a
+# fence stay where the fence holds them.
+set dbu [$block getDbUnitsPerMicron]
+set strap_x {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+        lappend strap_x [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+}
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match "clkbuf_*" [$inst getName]] || [$inst getGroup] ne "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  foreach strap $strap_x {
+    lassign $strap x y0 y1
+    if {$center_y < $y0 || $center_y > $y1} {
+      continue
+    }
+    if {$nearest eq "" || abs($x - $center_x) < abs($nearest - $center_x)} {
+      set nearest $x
+    }
+  }
+  if {$nearest eq "" || abs($nearest - $center_x) <= 3 * $dbu} {
+    continue
+  }
+  set side [expr {$center_x > $nearest ? 1 : -1}]
+  set new_x [expr {$nearest + $side * $dbu - [$box getDX] / 2}]
+  $inst setLocation $new_x [$box yMin]
+  incr moved
+}
+puts [format "post_cts: %d clock buffers moved to within 1 um of an M5 strap pair" $moved]
+
 detailed_placement
 estimate_parasitics -placement
 puts [format "post_cts: %d leaf clock buffers placed inside the fences of their loads" $fenced]
