@@ -637,6 +637,34 @@ for {set round 1} {$round <= 4 && [router_violations] > 0} {incr round} {
 }
 
 # -----------------------------------------------------------------------------
+# 5b. Setup lost in routing the repairs
+# -----------------------------------------------------------------------------
+# A net whose wires the repairs took off can come back on a longer path: in
+# an R24 trial a BIST net from the south margin to tile 0 gained 37 ps and
+# put mbist 37.4 ps short of setup. Where a scene misses setup by more than
+# 1 ps after the route, setup is sized once more on the extracted wires, as
+# in step 3, and the changes are routed.
+set setup_misses 0
+foreach scene $scenes {
+  if {[worst_slack -max -scene $scene] < -1.0} {
+    incr setup_misses
+  }
+}
+if {$setup_misses > 0} {
+  set reference [cell_masters]
+  remove_fillers
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence size
+  lassign [legalize_changes $reference] count nets
+  if {[llength $fillers] > 0} {
+    filler_placement $fillers
+  }
+  global_connect
+  set wires [take_off_wires $nets]
+  route_changes "setup sized again in $setup_misses scenes, $count new and resized cells, wires of $wires nets taken off"
+}
+
+# -----------------------------------------------------------------------------
 # 6. Threshold-voltage swaps
 # -----------------------------------------------------------------------------
 # Cells of another threshold voltage have the same footprint and pins, so
