@@ -189,7 +189,9 @@ foreach inst [$block getInsts] {
 # beside tile 3, gave the top's worst drop, 2.37% on VSS against the top's
 # 2.0% (R24 trial). A clock buffer, which switches twice every cycle, that
 # stands more than 3 um from the nearest M5 pair along its row is moved to
-# 1 um from that pair, on its own side, before legalizing. Those in a
+# 1 um from that pair, on its own side, before legalizing. Where a fence
+# covers that spot, the buffer joins the fence, since beside the SRAMs the
+# word register fences take the rows nearest the strap. Those already in a
 # fence stay where the fence holds them.
 set dbu [$block getDbUnitsPerMicron]
 set strap_x {}
@@ -225,6 +227,18 @@ foreach inst [$block getInsts] {
   }
   set side [expr {$center_x > $nearest ? 1 : -1}]
   set new_x [expr {$nearest + $side * $dbu - [$box getDX] / 2}]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL" || [$inst getGroup] ne "NULL"} {
+      continue
+    }
+    foreach fence [$region getBoundaries] {
+      if {$new_x >= [$fence xMin] && $new_x < [$fence xMax] && $center_y >= [$fence yMin] && $center_y < [$fence yMax]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
   $inst setLocation $new_x [$box yMin]
   incr moved
 }
