@@ -28,7 +28,7 @@ controller sit in the top.
 
 The ports and registers are specified in the interface specification.
 
-This specification describes the design as laid out in run R23, whose
+This specification describes the design as laid out in run R24, whose
 sign-off gives SIGNOFF PASS for the tile and leaves the top open on the
 items listed in the README.
 
@@ -576,7 +576,13 @@ stand in one fence joins that fence and is placed at the middle of its
 registers. In R13 twelve leaves of ``config_access`` stood in the row below
 its fence, and that row gave the top's worst drop (run record R16). The
 upper levels of the tree stay where the tree builder put them, because
-moving them changed the skew and doubled the hold cells (R17).
+moving them changed the skew and doubled the hold cells (R17). The rows
+stop 2 um short of every macro and the M5 straps in a keep-out are cut, so
+a row can end 4.2 um of rail beyond its last strap pair. A clock buffer
+more than 3 um from the nearest pair along its row is therefore moved to
+1 um from it, and joins the fence that covers that spot if one does,
+because two at such an end beside tile 3 gave a drop of 2.37% on VSS (run
+record R24).
 
 Each R2 bit feeds the same field pin of two tiles, one above the other. With
 one driver for both, the shortest tree runs its vertical trunk along the
@@ -585,11 +591,21 @@ placement each bit therefore gets one driver for each tile, placed beside
 the cell that feeds it in the bank's fence and kept by dont_touch, so that
 each field pin has a two-pin net whose vertical run the global router can
 lay in the zone, the gap or over the SRAM (run record R09). Each R1 bit in
-turn feeds both east banks, so it gets one trunk driver, kept by dont_touch,
-which the placer puts between its R1 register and the banks. Its branches to
-banks 2 and 3 take 513 of the gap's 707 vertical tracks if they stay there,
-so the farther branch is expected over the east SRAM column on M5 and M7. The field bus of the east tiles then crosses
-the west column once, as 512 trunks, instead of as 1,024 nets.
+turn feeds both east banks, so it gets one trunk driver, kept by dont_touch.
+The field bus of the east tiles then crosses the west column once, as 512
+trunks, instead of as 1,024 nets. Each trunk driver is fenced at the west
+end of one of two row channels, between the west SRAMs of tiles 0 and 1 or
+of tiles 2 and 3, so that its tree runs along that channel and branches in
+the gap. A bank register stands about halfway between the two field pins
+that it feeds, so the channel is the one that stretches the branch least
+beyond the two bank registers, with ties going to the channel with fewer
+trunks. The upper half of the field bus then crosses in the northern
+channel and the lower half in the southern one (250 and 262 trunks). Left
+to the placer, most trunks crossed in the middle channel, whose junction
+with the gap also carries ``config_access``'s buses, and most of the top's
+slew misses were trunks that detoured there (run records R23 and R24). The branches to banks 2 and 3 take 513 of the gap's 707 vertical
+tracks if they stay there, so the farther branch is expected over the east
+SRAM column on M5 and M7.
 
 Each SRAM (33.25 x 46.8 um, pins on its left edge on M4) stands beside its
 own tile's west edge, mirrored (MY) so that its pins face the tile, with its

@@ -19,17 +19,17 @@ keygen_top,bench_cycles,3000
 keygen_top,bench_headers_per_cycle,1
 keygen_top,bench_window_end_ns,10736.1
 keygen_top,bench_window_start_ns,8589.78
-keygen_top,cell_area_um2,6943.49
+keygen_top,cell_area_um2,6995.98
 keygen_top,core_area_um2,82560.5
 keygen_top,die_area_um2,83190.5
 keygen_top,excepted_endpoints,6410
 keygen_top,exceptions,30
-keygen_top,hold_slack_ns,0.00552
+keygen_top,hold_slack_ns,0.005289
 keygen_top,max_delays_ns,4.642
 keygen_top,period_ns,0.714
-keygen_top,power_mw,128.794
-keygen_top,setup_slack_ns,0
+keygen_top,power_mw,128.941
+keygen_top,setup_slack_ns,0.003385
 keygen_top,synth_cells,24453
 keygen_top,throughput_gpps,1.40056
 keygen_top,timed_endpoints,79165
-keygen_top,wire_length_um,1.24498e+06
+keygen_top,wire_length_um,1.22283e+06
