@@ -176,8 +176,8 @@ the eight SRAMs.
    =====  ========  =========  =================  ================================================
    tile   func      4.582 mW   ``tile.full``
    tile   shift     0.6075 mW  ``tile.ir_shift``  tile ``clk`` at 5 ns
-   top    func      128.8 mW   ``top.full``, R23  estimate, each tile at 4.582 mW
-   top    shift     111.5 mW   ``top.ir_shift``   estimate, each tile at 4.582 mW, ``clk`` running
+   top    func      128.9 mW   ``top.full``, R24  estimate, each tile at 4.582 mW
+   top    shift     111.6 mW   ``top.ir_shift``   estimate, each tile at 4.582 mW, ``clk`` running
    =====  ========  =========  =================  ================================================
 
 The top's shift figure counts each tile at its functional power, and its
@@ -189,16 +189,17 @@ The block's static drop limit is 3% per rail at 1.25 times each workload's
 power, split inside the block between the tile and the top as the
 specification, section 13, gives. Drop in the chip's own package and bumps
 is outside that limit. The drop of each run and its map are given in the
-record Static IR Drop Results. In run R23 the top's drop is 1.60% on VDD and
-1.40% on VSS in func, and 1.35% and 1.14% in shift, within the top's 2.0%. The
-project's own drop analysis of the same layout at 1.25 times each
-instance's sign-off power, with the currents taken at the power's TT supply
-of 0.70 V, reads 2.19% on VDD and 1.89% on VSS in func and 1.82% and 1.59%
-in shift, within the top's 2.5% at that power. The sign-off's grid model
-makes the M1 and M2 rails about 1.5 times more conductive along their
-length than the two metals are (run R21), so the own figure is the one to
-plan the chip's margin with, and the top's functional VDD drop at 1.25 times
-leaves 0.31% of its share.
+record Static IR Drop Results. In run R24 the top's drop is 1.84% on VDD and
+1.75% on VSS in func, and 1.37% and 1.28% in shift, within the
+top's 2.0%. The project's own drop analysis of the same layout at 1.25
+times each instance's sign-off power, with the currents taken at the
+power's TT supply of 0.70 V, reads 2.44% on VDD and 2.39% on VSS in func and
+1.83% and 1.74% in shift, within the top's 2.5% at that power. The
+sign-off's grid model makes the M1 and M2 rails about 1.5 times more
+conductive along their length than the two metals are (run R21), so the own
+figure is the one to plan the chip's margin with, and the top's functional
+VDD drop at 1.25 times leaves 0.06% of its share, at the end of a row beside
+tile 3.
 
 6 Hand-off views
 ================

@@ -18,10 +18,10 @@ for VSS). The limits at workload power are 0.4% per rail in the tile and
 =========
 
 Table 1 gives the figures of each run as the sign-off reports them. The
-top's runs are of layout R23: the functional one is its whole sign-off in
+top's runs are of layout R24: the functional one is its whole sign-off in
 ``make signoff``, the shift one ``--only power,ir`` with the tile's own
 sign-off run beside it, so that each tile counts with its power. The tile's
-are of R13, whose tile R23 keeps. Percentages are of 0.70 V.
+are of R13, whose tile R24 keeps. Percentages are of 0.70 V.
 
 .. table:: Table 1. Static drop by level and workload, TT
 
@@ -30,17 +30,16 @@ are of R13, whose tile R23 keeps. Percentages are of 0.70 V.
    =====  ========  =================  =========  ===================  =================  =====  =================
    tile   func      ``tile.full``      4.582 mW   0.19471%, 1.36 mV    0.20657%, 1.45 mV  0.4%   PASS
    tile   shift     ``tile.ir_shift``  0.6075 mW  0.025429%, 0.178 mV  0.026%, 0.182 mV   0.4%   PASS
-   top    func      ``top.full``       128.8 mW   1.6026%, 11.2 mV     1.396%, 9.77 mV    2.0%   PASS
-   top    shift     ``top.ir_shift``   111.5 mW   1.3453%, 9.42 mV     1.1403%, 7.98 mV   2.0%   PASS
+   top    func      ``top.full``       128.9 mW   1.8387%, 12.9 mV     1.7477%, 12.2 mV   2.0%   PASS
+   top    shift     ``top.ir_shift``   111.6 mW   1.367%, 9.57 mV      1.276%, 8.93 mV    2.0%   PASS
    =====  ========  =================  =========  ===================  =================  =====  =================
 
-The top's worst functional nodes are a clock buffer of group A in the
-middle gap on VDD, at (166.9, 144.5) um just above the ``config_access``
-fence, and a leaf clock buffer in the word-register strip of SRAM 2 on VSS,
-at (48.6, 57.8) um. In shift the worst nodes are a ``clk`` tree buffer in the
-SRAM-to-tile channel of tile 2 on VDD, at (54.1, 85.1) um, and the SRAM of
-tile 3 on VSS. On R22 the worst nodes of both workloads were in the
-word-register strip of the west SRAM column at (48.2, 116.9) um (1.68%). The top's
+The top's worst nodes are the same in both workloads: a clock buffer of
+group A in the middle gap on VDD, at (166.5, 144.5) um just above the
+``config_access`` fence, and a gate at the east end of a row in the
+SRAM-to-tile channel of tile 3 on VSS, at (53.8, 54.0) um, 4.2 um of rail
+past the last M5 pair. On R23 the worst VSS node was a leaf clock buffer in
+the word-register strip of SRAM 2 at (48.6, 57.8) um (1.40%). The top's
 power counts each tile with the 4.582 mW of the tile's functional run, in
 shift as well, and the SRAM's power comes from its Liberty model alone, so
 the top's power and drop are estimates, as the sign-off notes.
@@ -124,7 +123,7 @@ the sign-off.
 2.3 Top, functional workload
 ----------------------------
 
-Sign-off run ``top.full`` (R23), lines of its log:
+Sign-off run ``top.full`` (R24), lines of its log:
 
 ::
 
@@ -139,30 +138,30 @@ and items of its report:
 
 ::
 
-   total     pass  128.8 mW on the run test=workload, mode func, corner TT
-   drop/VDD  pass  1.6026 % (at most 2), 11.2 mV at clkbuf_4_1_0__12190_ (166.86, 144.45)
-   drop/VSS  pass  1.396 % (at most 2), 9.77 mV at clkbuf_leaf_6__12190_ (48.6, 57.78)
+   total     pass  128.9 mW on the run test=workload, mode func, corner TT
+   drop/VDD  pass  1.8387 % (at most 2), 12.9 mV at clkbuf_4_1_0__12190_ (166.482, 144.45)
+   drop/VSS  pass  1.7477 % (at most 2), 12.2 mV at _35194_ (53.784, 54)
 
 .. figure:: images/ir_top_func_VDD.png
 
-   Top, functional workload, VDD, from sign-off run ``top.full`` (R23)
+   Top, functional workload, VDD, from sign-off run ``top.full`` (R24)
 
 .. figure:: images/ir_top_func_VSS.png
 
-   Top, functional workload, VSS, from sign-off run ``top.full`` (R23)
+   Top, functional workload, VSS, from sign-off run ``top.full`` (R24)
 
 2.4 Top, shift workload
 -----------------------
 
-Sign-off run ``top.ir_shift`` (R23), with the same log lines as in func and
+Sign-off run ``top.ir_shift`` (R24), with the same log lines as in func and
 these items of its report:
 
 ::
 
-   total       pass  111.5 mW on the run test=shift, mode shift, corner TT
+   total       pass  111.6 mW on the run test=shift, mode shift, corner TT
    period/clk  pass  the workload test=shift runs clk at 0.714 ns, and the mode shift signs it off at 0.714 ns
-   drop/VDD    pass  1.3453 % (at most 2), 9.42 mV at clkbuf_13_0_0_clk (54.108, 85.05)
-   drop/VSS    pass  1.1403 % (at most 2), 7.98 mV at g_tile[3].u_memory.u_sram.u_macro (28.481, 34.032)
+   drop/VDD    pass  1.367 % (at most 2), 9.57 mV at clkbuf_4_1_0__12190_ (166.482, 144.45)
+   drop/VSS    pass  1.276 % (at most 2), 8.93 mV at _35194_ (53.784, 54)
 
 The shift bench runs ``clk`` at 0.714 ns, although the chip holds ``clk``
 still in shift, and each tile counts with its functional power, so these
@@ -170,11 +169,11 @@ figures hold more than the shift mode draws.
 
 .. figure:: images/ir_top_shift_VDD.png
 
-   Top, shift workload, VDD, from sign-off run ``top.ir_shift`` (R23)
+   Top, shift workload, VDD, from sign-off run ``top.ir_shift`` (R24)
 
 .. figure:: images/ir_top_shift_VSS.png
 
-   Top, shift workload, VSS, from sign-off run ``top.ir_shift`` (R23)
+   Top, shift workload, VSS, from sign-off run ``top.ir_shift`` (R24)
 
 3 Not done
 ==========

@@ -85,4 +85,15 @@ the level, macros left out.
                stopped (flow)
    R23  top    ECO and sign-off     0.0     0         +5.5   7%        0       6,944     ``r23-command-enable-and-field-branch-trials``
    R23  tile   sign-off PASS        +21.7   0         +9.3   0         0       3,486     ``r23-command-enable-and-field-branch-trials``
+   R24  top    sign-off, trial a    0.0     0         +5.5   7%        0       6,987     ``r24-field-trunk-channels-and-slew``
+               (trunks in channels)
+   R24  top    ECO, trial b,        -17.5   n/a       +5.2   7%        23      n/a       ``r24-field-trunk-channels-and-slew``
+               stopped (flow)
+   R24  top    route, trial c,      n/a     n/a       n/a    12%       525     n/a       ``r24-field-trunk-channels-and-slew``
+               stopped (flow)
+   R24  top    route, trials d and  n/a     n/a       n/a    7%        3,844   n/a       ``r24-field-trunk-channels-and-slew``
+               g, stopped (flow)
+   R24  top    sign-off, trial f    0.0     0         +4.4   7%        0       6,947     ``r24-field-trunk-channels-and-slew``
+   R24  top    ECO and sign-off     +3.4    0         +5.3   7%        0       6,996     ``r24-field-trunk-channels-and-slew``
+   R24  tile   sign-off PASS        +21.7   0         +9.3   0         0       3,486     ``r24-field-trunk-channels-and-slew``
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================

@@ -8,32 +8,31 @@ hardened key-builder tiles, each with its own 64 x 256 profile SRAM, sit under
 one top with an AXI4-Lite slave, memory BIST and a staggered-phase scan
 controller. It is built in ASAP7 for 1.4 GHz at SS (0.63 V, 100 C).
 
-![Routed top: eight tiles in two columns, each SRAM beside its tile](runs/images/keygen_top_routed_r23.png)
+![Routed top: eight tiles in two columns, each SRAM beside its tile](runs/images/keygen_top_routed_r24.png)
 
-The picture is the routed top of run R23 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
+The picture is the routed top of run R24 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
 
-**The design is not signed off.** `make signoff` ran on run R23, which laid
-out the top again after the command-enable mend of `config_access`, in the
-working checkout (not a fresh clone) whose build folder held every stage,
-so it ran the sign-offs and checks: SIGNOFF PASS for the tile, SIGNOFF OPEN
-for the top with every open item listed, and every own check passed or
-listed (17 lines: two verdicts and 15 own checks). The top closes its
-detailed route with no router violation after its ECO stage, and its whole
-sign-off passes setup and hold in every mode at SS and FF, clocks and port
-skew, the port budgets with that of `test_rst_n`, the static drop, routing,
-DRC, LVS, power, the testbench on RTL and netlists, coverage and mutants.
-It stays open on one class, 125 pins over the slew limit. Its `equiv` and
-`rtl` checks, open then on the 40 tile `scan_in` pins, pass since those
-pins are held low as in the RTL (a run of the two checks on R23). Of the
-project's own checks, flat timing, the scan description and
-the final layout's drop at 1.25 times pass, and the grid-only drop
-estimate misses the top's share. Every miss is listed in `signoff/pending`
-and below.
+**The design is not signed off.** `make signoff` ran on run R24, which laid
+out the top again with the east field trunks fenced in the outer row
+channels, in the working checkout (not a fresh clone) whose build folder
+held every stage, so it ran the sign-offs and checks: SIGNOFF PASS for the
+tile and SIGNOFF OPEN for the top with its open item listed. The top closes
+its detailed route with no router violation after its ECO stage, and its
+whole sign-off passes setup and hold in every mode at SS and FF, clocks and
+port skew, the port budgets, the static drop, routing, DRC, LVS, power,
+equivalence with the RTL, the testbench on RTL and netlists, coverage and
+mutants. It stays open on one class, 29 pins over the slew limit (125 on
+R23). Of the project's own checks, the scan description, the chains and the
+final layout's drop at 1.25 times pass. Flat timing misses setup by
+1.60 ps on one port path, and the grid-only drop estimate misses the top's
+share. Every miss is listed in `signoff/pending` and below. The summary of
+`make signoff` printed FAIL on the flat-timing line, which was not yet
+listed, and PASS on the same logs once the row was added (run record R24).
 
 **Release 1.0 is commit 51fd170**, tagged `release-1.0`, made from the R18
 layout (run R19). It predates the read-copy and command-enable mends, and
-is not signed off. R23 is the layout of record since; no release has been
-tagged from it or from R22.
+is not signed off. R24 is the layout of record since; no release has been
+tagged from it or from R22 and R23.
 
 The RTL was frozen at commit 5fb7ef1. It changed after freeze for the word
 registers beside the SRAMs and the zone copies of the core reset (R10, with
@@ -49,7 +48,7 @@ um (5,105 um2), as derived in section 12.2 of the specification.
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-in run R23, which laid out the top again, kept the tile of R13 and ran
+in run R24, which laid out the top again, kept the tile of R13 and ran
 `make signoff` on both. "Sign-off" figures come from the sign-off
 command on the final layouts, "flow" figures from the layout flow's own
 timing, and "own" figures from the project's scripts.
@@ -58,22 +57,22 @@ timing, and "own" figures from the project's scripts.
 |---|---|---|---|---|
 | Throughput | 1.0 header a cycle, 1.34 Gpps | 1.0 a cycle at 1.4 GHz (1.40 Gpps), testbench | same | met |
 | Latency, west to east | fixed, at most 11 cycles | 3 edges in the tile | 7 cycles, every profile | met |
-| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | 0.0 ps in func and mbist at a scan lockup latch that borrows time; +16.4 ps at the SRAM of tile 0 and +22.7 ps at the worst flop or gate (sign-off) | met |
-| Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | +5.5 ps at FF and +14.1 ps at SS, every mode (sign-off) | met |
-| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +421.2 ps (sign-off) | met |
-| Flat timing across the hierarchy | 0 ps or better | | final netlists with the sign-off's SPEF of both levels, single-input switching: setup 0.00 ps at SS in func and mbist (the same lockup latch), +421.09 ps in shift; hold +14.08 ps at SS and +5.48 ps at FF in every mode; the 4 listed unconstrained endpoints in shift, flops on stopped clocks, and no other (own) | met |
+| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | +3.4 ps at the worst flop, in `config_access`, in func and mbist; +7.1 ps at a port clock gate, +27.8 ps at a scan lockup latch and +36.7 ps at the SRAM of tile 0 (sign-off) | met |
+| Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | +5.3 ps at FF and +11.3 ps at SS, every mode (sign-off) | met |
+| Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +597.3 ps (sign-off) | met |
+| Flat timing across the hierarchy | 0 ps or better | | final netlists with the sign-off's SPEF of both levels, single-input switching: setup -1.60 ps at SS in func and mbist, on the path from `fld_valid` to the clock gate of field port slice 0, +597.32 ps in shift; hold +11.25 ps at SS and +5.32 ps at FF in every mode; the 4 listed unconstrained endpoints in shift, flops on stopped clocks, and no other (own) | top miss, 1.60 ps |
 | Routing | no violation, no open | 0 violations (sign-off) | 0 router violations after the ECO stage, 0 opens, 0 shorts; DRC and LVS clean (sign-off) | met |
-| Slew, load, fanout | Liberty's limits | met (sign-off) | 125 pins over the slew limit at SS, 786 ps worst, 71 of them at the east R2 banks (31 and 563 ps on R18, 103 and 883 ps on R22; four attempts failed: R11, R20, R21, R23); load and fanout met (sign-off) | top miss |
+| Slew, load, fanout | Liberty's limits | met (sign-off) | 29 pins over the slew limit at SS, 424 ps worst, all round the junction of the middle row channel with the gap (125 and 786 ps on R23, 31 and 563 ps on R18; failed attempts in R11, R20, R21, R23 and R24); load and fanout met (sign-off) | top miss |
 | Port registers' clock skew | 125 ps from the mean | met (sign-off) | met (sign-off) | met |
-| SLVT share | at most 28% of instances | 8.6% (own) | 9.4%, 4,574 of 48,867 (own) | met |
-| Hold buffers | under 7% of cell area | 4.53% (own) | 4.22%, 3,925 cells (own) | met |
-| Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 34.0% (own) | met |
+| SLVT share | at most 28% of instances | 8.6% (own) | 12.1%, 5,878 of 48,741 (own) | met |
+| Hold buffers | under 7% of cell area | 4.53% (own) | 3.54%, 3,111 cells (own) | met |
+| Starting utilization | 62% in the tiles | 62% setting, 71.0% final | top rows 34.3% (own) | met |
 | Top channels | at most 12 um | | widest 11.95 um (own) | met |
-| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.60% VDD and 1.40% VSS (sign-off); shift 1.35% VDD and 1.14% VSS (sign-off, shift workload run); grid alone at 1.25 x estimate 4.49% func and 4.28% shift on VDD against 2.5% (own); final layout at 1.25 x the sign-off's instance power, currents at 0.70 V, 2.19% VDD and 1.89% VSS func, 1.82% and 1.59% shift, against 2.5% (own) | grid estimate miss (own) |
+| Static IR drop | 3% per rail at 1.25 x power (0.4% tile, 2.0% top at workload power) | 0.21% func, 0.026% shift (sign-off) | func 1.84% VDD and 1.75% VSS (sign-off); shift 1.37% VDD and 1.28% VSS (sign-off, shift workload run); grid alone at 1.25 x estimate 4.39% func and 4.18% shift on VDD against 2.5% (own); final layout at 1.25 x the sign-off's instance power, currents at 0.70 V, 2.44% VDD and 2.39% VSS func, 1.83% and 1.74% shift, against 2.5% (own) | grid estimate miss (own) |
 | Scan chains | 40, balanced within 5% | 5 chains of 542 to 543 (own) | 40 chains of 735 to 739, 0.54% (own); all 40 shift in the final netlists, 1,608 `test_clk` edges (own) | met |
-| Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault fails only its SRAM (own) | met |
+| Memory BIST | pass on every SRAM | | all 8 pass on the final netlist; a planted fault in the SRAM of tile 5 fails only its bit (own) | met |
 | Known outputs after reset | no X on a control output | | none in 204 samples through reset release and idle, nor in the 1,647 of the whole run (own) | met |
-| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.8 mW func, 111.5 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
+| Power | | 4.58 mW func, 0.61 mW shift (sign-off, TT) | 128.9 mW func, 111.6 mW shift, tiles at 4.58 mW each and SRAMs included (sign-off, TT) | |
 | Mutants caught | 85% of 30, 70% of 20 in control logic | 30 of 30, 20 of 20 | 28 of 30, 18 of 20 (sign-off) | met |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% (sign-off) | met |
 
@@ -152,39 +151,50 @@ shows its summary failing on made-up inputs.
 
 ## Open items
 
-- Slew at the top: 125 pins over the 320 ps limit at SS (786 ps worst) on
-  R23. 71 are D pins of the east R2 banks 2 and 3 in the middle gap, most
-  on field-bus nets driven from west of the gap, 26 of them three-pin nets
-  that reach both banks; 44 are inputs of repair buffers. R18 had 31 such
-  pins (563 ps worst) and R22 103 (883 ps). Four attempts failed: the ECO
-  slew repair of R11, repeaters halfway on 34 loads in the ECO of R20, long
-  nets held to M4 to M7 before detailed routing in R21, and in R23 drivers
-  of their own for the east bank branches, which either overfilled the
-  global route or left the detailed route open at the middle junction (run
-  record R23). The junction of the middle row channel with the gap is the
-  die's most crowded place, and every trial that added cells or wires there
-  broke its route.
+- Slew at the top: 29 pins over the 320 ps limit at SS (424 ps worst) on
+  R24, all round the junction of the middle row channel with the gap, on
+  nets that the router detoured to 1.5 to 9 times their pin distance: 12
+  inputs of repair buffers on `config_access`'s stage and readout buses and
+  selects to the west word registers, 10 pins of 5 nets from its gates in
+  the channel to its data registers, 5 repair buffer inputs on east field
+  branches and 2 others. R23 had 125 (786 ps), most of them east bank D
+  pins on field trunks that crossed at that junction; R24 fences the trunk
+  drivers in the channels between the west SRAMs of tiles 0 and 1 and of
+  tiles 2 and 3, which brought the count under R18's 31 (563 ps). The ECO
+  slew repair of R11 and of an R24 trial, repeaters halfway in the ECO of
+  R20, long nets held to M4 to M7 in R21, drivers of their own for the east
+  bank branches in R23, and in R24 a slew repair on the global route's
+  estimate, `config_access`'s logic in its fence and the drivers sized up
+  in the ECO all failed, each by a detailed route that did not close or
+  setup lost where the nets were routed again (run records R23 and R24).
 - The `test_clk` port skew and the top's drop were closed in R18 (run
   record R16 to R18): the channel flops hang from the divider's own clock
   net, and the leaf clock buffers of fenced registers stand inside their
   fences.
-- The grid-only drop run at 1.25 times the estimate gives 4.49% on VDD
-  and 3.25% on VSS in func, and 4.28% and 3.06% in shift, against the top's
-  2.5% (`make grid-ir-top grid-ir-shift-top`, R23, on the floorplan of R13).
-  Its estimate puts 15 mW in a tile against the 4.58 mW that the tile's
-  sign-off measures, and the worst drop lies in the SRAM-to-tile channel of
-  tile 0.
+- The grid-only drop run at 1.25 times the estimate gives 4.39% on VDD
+  and 3.18% on VSS in func, and 4.18% and 2.99% in shift, against the top's
+  2.5% (`make grid-ir-top grid-ir-shift-top`, R24, on the floorplan of R13
+  with the trunk fences). Its estimate puts 15 mW in a tile against the
+  4.58 mW that the tile's sign-off measures, and the worst drop lies in the
+  top's own rows.
 - The project's own drop analysis of the final layout, at 1.25 times the
   power that the sign-off finds for each instance and with the currents at
   that power's TT supply of 0.70 V (`make final-ir-top final-ir-shift-top`),
-  passes on R23 with 2.19% on VDD and 1.89% on VSS in func, and 1.82% and
-  1.59% in shift. The sign-off's check reads 1.60% on VDD at workload
+  passes on R24 with 2.44% on VDD and 2.39% on VSS in func, and 1.83% and
+  1.74% in shift, both worst at the end of a row beside tile 3. The
+  sign-off's check reads 1.84% on VDD at workload
   power. Its grid model makes the M1 and M2
   rails about 1.5 times more conductive along their length than the metals
   are (R21), so the own analysis is the stricter and stays the check.
 - Flat timing of both final netlists with the sign-off's SPEF of both
-  levels meets setup and hold in every mode on R23. Its worst functional
-  setup is a scan lockup latch that borrows time, at 0.00 ps. The four flops
+  levels misses setup by 1.60 ps at SS in func and mbist on R24, on one
+  path, from `fld_valid` to the clock gate of field port slice 0 (listed in
+  `signoff/pending`). It counts the port budgets from the mean clock
+  arrival of every register, the tiles' included, which lies 8.8 ps later
+  than that of the top's own registers, from which the sign-off counts and
+  gives the path +7.1 ps. The path is an RVT clock gate with 64.7 ps of
+  setup time on an upper level of the tree, after 82 ps of port buffers.
+  R23 met flat timing. Hold is met in every mode, and the four flops
   of the core and AXI reset synchronizers in shift, whose clocks the tester
   stops, have no check; they are listed with their reason, and any other
   unconstrained endpoint fails the check. The router's timer by default adds
@@ -196,9 +206,9 @@ shows its summary failing on made-up inputs.
   netlist with the 40 tile `scan_in` pins held low, as the RTL ties them.
   In the netlist the scan stitch drives them from the ends of the top
   segments, and with `scan_en` low the tile reads them only at the scan
-  inputs of its flops. Both checks pass so on R23 (`--only equiv,rtl`).
+  inputs of its flops. Both checks pass so on R24.
 - Mutants at the top: the draw has 30 in all and 20 in control logic, with
-  bars of 85% and 70%, and R23 catches 28 and 18. The four survivors change
+  bars of 85% and 70%, and R24 catches 28 and 18. The four survivors change
   nothing that the interface specification defines at the ports:
   - `!acknowledge` stuck at 1 in the AXI write start: in the functional mode
     the acknowledge always falls one core cycle after the request, before
