@@ -207,3 +207,7 @@ ran in scratch clones, at seven or eight threads from the floorplan or the
 stage that they changed, and only a and f had a sign-off. Trial i's ECO sizing
 was tried on the layout of record's routed database and taken out
 again; it is not in the tree.
+
+The continuous integration's ``.ci/run`` ran from a fresh clone of commit
+26b3fa7 with an empty home folder and passed in 30 minutes. Its final DEF
+of the top is the same file as the build of record's.
