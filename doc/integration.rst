@@ -87,7 +87,11 @@ each interface, as the block's constraints set it. Every minimum delay is 0.
 The field, key and AXI budgets count from the mean clock arrival at the
 block's registers, and the scan and test reset budgets from ``test_clk`` at
 its pin. The SDC of the views names, for each clock, the register clock pin
-whose arrival on the final layout is taken as that mean.
+whose arrival on the final layout is taken as that mean. That pin stands for
+the top's own registers. Counted with the tiles' registers as well, the mean
+of ``clk`` lies 8.8 ps later on run R24, and the path from ``fld_valid`` to
+the clock gate of field port slice 0 then misses setup by 1.60 ps at SS in
+flat timing; it is listed as ``flat-timing/top`` in ``signoff/pending``.
 
 .. table:: Table 3. Port budgets
 
