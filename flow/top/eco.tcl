@@ -10,7 +10,8 @@
 # (mode names), ECO_SDC_DIR (mode.sdc inside), ECO_WIRE_RC, ECO_RCX,
 # ECO_REMOVE (cells to remove, one a line), ECO_DONT_USE, ECO_HOLD_MARGIN
 # (ps), ECO_HOLD_HOOK (optional script that repairs hold in place of the
-# plain repair_timing), ECO_REPAIR (0 leaves the repair out),
+# plain repair_timing), ECO_LENGTH_HOOK (script that bounds the routed
+# length of the nets in eco_length_bounds), ECO_REPAIR (0 leaves the repair out),
 # ECO_LIMIT_REPAIR (0 leaves its slew and load part out), ECO_SETUP_MARGIN
 # (ps, the aim of the sizing of setup ends that still miss),
 # ECO_SLEW_SETUP_GUARD (ps), ECO_SLEW_REPEATERS (0 leaves the repeaters
@@ -195,6 +196,40 @@ foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b get
   incr ports
 }
 puts "eco: port buffers on $ports scan_out ports ([step_time])"
+
+# -----------------------------------------------------------------------------
+# 2b. Tile clock nets
+# -----------------------------------------------------------------------------
+# The tree is balanced for leaf nets that run straight to the tiles' clock
+# pins. The router can take such a net round the tiles' west pin columns
+# at two or three times that length, and the tile's registers are then
+# clocked up to 24 ps after the top's at SS, by the longer wire and by the
+# slower edge at the pin, which adds to the tile's own latency. Each net
+# that reaches a tile's clock pin is routed again within 1.25 times its
+# half perimeter, plus 5 um, which ECO_LENGTH_HOOK sets on the net.
+set tile_clock_nets {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "keygen_tile"} {
+    lappend tile_clock_nets [[[$inst findITerm clk] getNet] getName]
+  }
+}
+set ::eco_length_bounds [dict create]
+foreach name [lsort -unique $tile_clock_nets] {
+  set xs {}
+  set ys {}
+  foreach iterm [[$block findNet $name] getITerms] {
+    set pin_box [$iterm getBBox]
+    lappend xs [$pin_box xMin] [$pin_box xMax]
+    lappend ys [$pin_box yMin] [$pin_box yMax]
+  }
+  set half_perimeter [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  dict set ::eco_length_bounds $name [expr {1.25 * $half_perimeter + 5.0}]
+  lappend edited $name
+  puts [format "eco: tile clock net %s, half perimeter %.1f um, bound %.1f um" $name $half_perimeter \
+    [dict get $::eco_length_bounds $name]]
+}
+source $::env(ECO_LENGTH_HOOK)
 
 # -----------------------------------------------------------------------------
 # Route the edit, so that the repairs below time real wires

@@ -234,7 +234,7 @@ TOP_ECO_SWAP_SETUP_GUARD := 20
 TOP_ECO_SWAP_HOLD_GUARD  := 60
 TOP_ECO_INPUTS := flow/top/top.mk $(TOP_CONFIG) $(TOP_SDCS) flow/top/wire_rc.tcl flow/top/report_timing.tcl \
                   flow/top/eco_tables.tcl flow/top/eco_select.py flow/top/eco.tcl \
-                  tools/hooks/top_eco_hold.tcl
+                  tools/hooks/top_eco_hold.tcl tools/hooks/top_eco_length.tcl
 
 .PHONY: eco-top
 eco-top: $(TOP_BUILD)/stamps/eco
