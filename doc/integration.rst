@@ -84,14 +84,13 @@ are at their reset values from the first ``axi_clk`` edge.
 
 Table 3 gives the maximum delay that the chip may take outside the block at
 each interface, as the block's constraints set it. Every minimum delay is 0.
-The field, key and AXI budgets count from the mean clock arrival at the
-block's registers, and the scan and test reset budgets from ``test_clk`` at
-its pin. The SDC of the views names, for each clock, the register clock pin
-whose arrival on the final layout is taken as that mean. That pin stands for
-the top's own registers. Counted with the tiles' registers as well, the mean
-of ``clk`` lies 8.8 ps later on run R24, and the path from ``fld_valid`` to
-the clock gate of field port slice 0 then misses setup by 1.60 ps at SS in
-flat timing; it is listed as ``flat-timing/top`` in ``signoff/pending``.
+The field, key and AXI budgets count from the clock arrival at one register
+clock pin of the top for each clock, which the SDC of the views names: the
+pin whose arrival on the final layout lies nearest the mean of the top's own
+registers at every corner. The scan and test reset budgets count from
+``test_clk`` at its pin. The tiles' registers are clocked on nearly the same
+mean, so that the mean of all the block's registers of ``clk`` lies 2.2 ps
+after that of the top's own at SS and 2.5 ps at FF on run R25.
 
 .. table:: Table 3. Port budgets
 
@@ -180,7 +179,7 @@ the eight SRAMs.
    =====  ========  =========  =================  ================================================
    tile   func      4.582 mW   ``tile.full``
    tile   shift     0.6075 mW  ``tile.ir_shift``  tile ``clk`` at 5 ns
-   top    func      128.9 mW   ``top.full``, R24  estimate, each tile at 4.582 mW
+   top    func      128.9 mW   ``top.full``, R25  estimate, each tile at 4.582 mW
    top    shift     111.6 mW   ``top.ir_shift``   estimate, each tile at 4.582 mW, ``clk`` running
    =====  ========  =========  =================  ================================================
 
@@ -193,7 +192,7 @@ The block's static drop limit is 3% per rail at 1.25 times each workload's
 power, split inside the block between the tile and the top as the
 specification, section 13, gives. Drop in the chip's own package and bumps
 is outside that limit. The drop of each run and its map are given in the
-record Static IR Drop Results. In run R24 the top's drop is 1.84% on VDD and
+record Static IR Drop Results. In run R25 the top's drop is 1.84% on VDD and
 1.75% on VSS in func, and 1.37% and 1.28% in shift, within the
 top's 2.0%. The project's own drop analysis of the same layout at 1.25
 times each instance's sign-off power, with the currents taken at the

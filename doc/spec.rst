@@ -28,7 +28,7 @@ controller sit in the top.
 
 The ports and registers are specified in the interface specification.
 
-This specification describes the design as laid out in run R24, whose
+This specification describes the design as laid out in run R25, whose
 sign-off gives SIGNOFF PASS for the tile and leaves the top open on the
 items listed in the README.
 
@@ -408,6 +408,18 @@ of the registers that drive their inputs. The SRAM's 50 ps hold (55 ps with the
 typical-view derate) is then met by skew rather than by buffers on 2,112
 pins, and the read path, 240 ps derated, still fits its cycle. The top's tree
 is balanced to the clock latency in the tile's timing views.
+
+Each leaf net of the tree that reaches the tiles' clock pins feeds two
+tiles, one above the other, about 60 um apart along their west edges. The
+balance holds while that net runs about straight, so the ECO stage routes
+these nets again within 1.25 times their half perimeter plus 5 um. Routed
+round the tiles' west pin columns at two or three times that length, the
+longer wire delays the pins, and the slower edge (45 to 75 ps at SS) adds up
+to 7 ps to the tile's own latency, which put the tiles' registers up to
+24 ps after the top's own (run record R25). Within the bound the mean clock
+arrival of the tiles' registers lies 3.0 ps after that of the top's own at
+SS, so the port budgets count from nearly the same arrival whether the
+tiles' registers are counted or not.
 
 The registers on ``test_clk`` (the phase divider, the scan-out channel flops
 and the test reset synchronizer) are fed from the divider's own clock net. The

@@ -8,31 +8,32 @@ hardened key-builder tiles, each with its own 64 x 256 profile SRAM, sit under
 one top with an AXI4-Lite slave, memory BIST and a staggered-phase scan
 controller. It is built in ASAP7 for 1.4 GHz at SS (0.63 V, 100 C).
 
-![Routed top: eight tiles in two columns, each SRAM beside its tile](runs/images/keygen_top_routed_r24.png)
+![Routed top: eight tiles in two columns, each SRAM beside its tile](runs/images/keygen_top_routed_r25.png)
 
-The picture is the routed top of run R24 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
+The picture is the routed top of run R25 (see `runs/`), drawn by `flow/top/image.tcl` at 800 pixels from the final DEF, supplies hidden.
 
-**The design is not signed off.** `make signoff` ran on run R24, which laid
-out the top again with the east field trunks fenced in the outer row
-channels, in the working checkout (not a fresh clone) whose build folder
-held every stage, so it ran the sign-offs and checks: SIGNOFF PASS for the
+**The design is not signed off.** `make signoff` ran on run R25, whose
+ECO stage routes the leaf nets to the tiles' clock pins again within a
+length bound on the routed top of R24, in the working checkout (not a fresh
+clone) whose build folder held every stage. It gave SIGNOFF PASS for the
 tile and SIGNOFF OPEN for the top with its open item listed. The top closes
 its detailed route with no router violation after its ECO stage, and its
 whole sign-off passes setup and hold in every mode at SS and FF, clocks and
 port skew, the port budgets, the static drop, routing, DRC, LVS, power,
 equivalence with the RTL, the testbench on RTL and netlists, coverage and
-mutants. It stays open on one class, 29 pins over the slew limit (125 on
-R23). Of the project's own checks, the scan description, the chains and the
-final layout's drop at 1.25 times pass. Flat timing misses setup by
-1.60 ps on one port path, and the grid-only drop estimate misses the top's
-share. Every miss is listed in `signoff/pending` and below. The summary of
-`make signoff` printed FAIL on the flat-timing line, which was not yet
-listed, and PASS on the same logs once the row was added (run record R24).
+mutants. It stays open on one class, 29 pins over the slew limit (as on
+R24). Of the project's own checks, flat timing across the hierarchy, the
+scan description, the chains and the final layout's drop at 1.25 times
+pass, and the grid-only drop estimate misses the top's share. Every miss is
+listed in `signoff/pending` and below. The first run's summary failed on
+the committed scan description, whose header still named the netlist
+checksum of R24; once it was written again, a second run printed
+`signoff summary: PASS, 17 checks passed or listed` (run record R25).
 
 **Release 1.0 is commit 51fd170**, tagged `release-1.0`, made from the R18
 layout (run R19). It predates the read-copy and command-enable mends, and
-is not signed off. R24 is the layout of record since; no release has been
-tagged from it or from R22 and R23.
+is not signed off. R25 is the layout of record since; no release has been
+tagged from it or from R22 to R24.
 
 The RTL was frozen at commit 5fb7ef1. It changed after freeze for the word
 registers beside the SRAMs and the zone copies of the core reset (R10, with
@@ -48,21 +49,21 @@ um (5,105 um2), as derived in section 12.2 of the specification.
 ## Targets and results
 
 The table gives each target of the requirements against the figure measured
-in run R24, which laid out the top again, kept the tile of R13 and ran
-`make signoff` on both. "Sign-off" figures come from the sign-off
-command on the final layouts, "flow" figures from the layout flow's own
+in run R25, which kept the placement and route of R24 and the tile of R13,
+changed the top's ECO stage, and ran `make signoff` on both. "Sign-off"
+figures come from the sign-off command on the final layouts, "flow" figures from the layout flow's own
 timing, and "own" figures from the project's scripts.
 
 | Target | Limit | Tile | Top | Status |
 |---|---|---|---|---|
 | Throughput | 1.0 header a cycle, 1.34 Gpps | 1.0 a cycle at 1.4 GHz (1.40 Gpps), testbench | same | met |
 | Latency, west to east | fixed, at most 11 cycles | 3 edges in the tile | 7 cycles, every profile | met |
-| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | +3.4 ps at the worst flop, in `config_access`, in func and mbist; +7.1 ps at a port clock gate, +27.8 ps at a scan lockup latch and +36.7 ps at the SRAM of tile 0 (sign-off) | met |
+| Setup, SS, func and mbist | 0 ps or better | +21.7 ps (sign-off) | +3.4 ps at the worst flop, in `config_access`, in func and mbist; +5.4 ps at a port clock gate, +28.0 ps at a scan lockup latch and +36.3 ps at the SRAM of tile 0 (sign-off) | met |
 | Hold, FF and SS | 0 ps or better | +9.3 ps FF (sign-off) | +5.3 ps at FF and +11.3 ps at SS, every mode (sign-off) | met |
 | Setup, shift | 0 ps or better | +2,100.9 ps (sign-off) | +597.3 ps (sign-off) | met |
-| Flat timing across the hierarchy | 0 ps or better | | final netlists with the sign-off's SPEF of both levels, single-input switching: setup -1.60 ps at SS in func and mbist, on the path from `fld_valid` to the clock gate of field port slice 0, +597.32 ps in shift; hold +11.25 ps at SS and +5.32 ps at FF in every mode; the 4 listed unconstrained endpoints in shift, flops on stopped clocks, and no other (own) | top miss, 1.60 ps |
+| Flat timing across the hierarchy | 0 ps or better | | final netlists with the sign-off's SPEF of both levels, single-input switching: setup +3.18 ps at SS in func and mbist, at the same `config_access` flop as the sign-off, and +5.2 ps on the path from `fld_valid` to the clock gate of field port slice 0; +597.32 ps in shift; hold +11.27 ps at SS and +5.32 ps at FF in every mode; the 4 listed unconstrained endpoints in shift, flops on stopped clocks, and no other (own) | met |
 | Routing | no violation, no open | 0 violations (sign-off) | 0 router violations after the ECO stage, 0 opens, 0 shorts; DRC and LVS clean (sign-off) | met |
-| Slew, load, fanout | Liberty's limits | met (sign-off) | 29 pins over the slew limit at SS, 424 ps worst, all round the junction of the middle row channel with the gap (125 and 786 ps on R23, 31 and 563 ps on R18; failed attempts in R11, R20, R21, R23 and R24); load and fanout met (sign-off) | top miss |
+| Slew, load, fanout | Liberty's limits | met (sign-off) | 29 pins over the slew limit at SS, 424 ps worst, as on R24, all round the junction of the middle row channel with the gap (125 and 786 ps on R23, 31 and 563 ps on R18; failed attempts in R11, R20, R21, R23 and R24); load and fanout met (sign-off) | top miss |
 | Port registers' clock skew | 125 ps from the mean | met (sign-off) | met (sign-off) | met |
 | SLVT share | at most 28% of instances | 8.6% (own) | 12.1%, 5,878 of 48,741 (own) | met |
 | Hold buffers | under 7% of cell area | 4.53% (own) | 3.54%, 3,111 cells (own) | met |
@@ -152,7 +153,7 @@ shows its summary failing on made-up inputs.
 ## Open items
 
 - Slew at the top: 29 pins over the 320 ps limit at SS (424 ps worst) on
-  R24, all round the junction of the middle row channel with the gap, on
+  R25, as on R24, all round the junction of the middle row channel with the gap, on
   nets that the router detoured to 1.5 to 9 times their pin distance: 12
   inputs of repair buffers on `config_access`'s stage and readout buses and
   selects to the west word registers, 10 pins of 5 nets from its gates in
@@ -173,42 +174,40 @@ shows its summary failing on made-up inputs.
   fences.
 - The grid-only drop run at 1.25 times the estimate gives 4.39% on VDD
   and 3.18% on VSS in func, and 4.18% and 2.99% in shift, against the top's
-  2.5% (`make grid-ir-top grid-ir-shift-top`, R24, on the floorplan of R13
+  2.5% (`make grid-ir-top grid-ir-shift-top`, R25, on the floorplan of R13
   with the trunk fences). Its estimate puts 15 mW in a tile against the
   4.58 mW that the tile's sign-off measures, and the worst drop lies in the
   top's own rows.
 - The project's own drop analysis of the final layout, at 1.25 times the
   power that the sign-off finds for each instance and with the currents at
   that power's TT supply of 0.70 V (`make final-ir-top final-ir-shift-top`),
-  passes on R24 with 2.44% on VDD and 2.39% on VSS in func, and 1.83% and
+  passes on R25 with 2.44% on VDD and 2.39% on VSS in func, and 1.83% and
   1.74% in shift, both worst at the end of a row beside tile 3. The
   sign-off's check reads 1.84% on VDD at workload
   power. Its grid model makes the M1 and M2
   rails about 1.5 times more conductive along their length than the metals
   are (R21), so the own analysis is the stricter and stays the check.
 - Flat timing of both final netlists with the sign-off's SPEF of both
-  levels misses setup by 1.60 ps at SS in func and mbist on R24, on one
-  path, from `fld_valid` to the clock gate of field port slice 0 (listed in
-  `signoff/pending`). It counts the port budgets from the mean clock
-  arrival of every register, the tiles' included, which lies 8.8 ps later
-  than that of the top's own registers, from which the sign-off counts and
-  gives the path +7.1 ps. The path is an RVT clock gate with 64.7 ps of
-  setup time on an upper level of the tree, after 82 ps of port buffers.
-  R23 met flat timing. Hold is met in every mode, and the four flops
-  of the core and AXI reset synchronizers in shift, whose clocks the tester
-  stops, have no check; they are listed with their reason, and any other
-  unconstrained endpoint fails the check. The router's timer by default adds
-  delay for inputs of a gate that carry one signal, which the sign-off's
-  timer does not model, and in the R18 netlists it did so in four of the
-  eight identical tile copies only; the flat session turns that model off
-  (see `tools/`).
+  levels passes on R25, with +3.18 ps of setup at SS at the `config_access`
+  flop that the sign-off also finds worst. It counts the port budgets from
+  the mean clock arrival of every register, the tiles' included, which on
+  R25 lies 2.2 ps after that of the top's own registers, from which the
+  sign-off counts; the ECO stage routes the leaf nets to the tiles' clock
+  pins within a length bound so that the two stay close (specification,
+  section 10.1). The four flops of the core and AXI reset synchronizers in
+  shift, whose clocks the tester stops, have no check; they are listed with
+  their reason, and any other unconstrained endpoint fails the check. The
+  router's timer by default adds delay for inputs of a gate that carry one
+  signal, which the sign-off's timer does not model, and in the R18
+  netlists it did so in four of the eight identical tile copies only; the
+  flat session turns that model off (see `tools/`).
 - The sign-off's `equiv` and `rtl` checks of the top compare the final
   netlist with the 40 tile `scan_in` pins held low, as the RTL ties them.
   In the netlist the scan stitch drives them from the ends of the top
   segments, and with `scan_en` low the tile reads them only at the scan
-  inputs of its flops. Both checks pass so on R24.
+  inputs of its flops. Both checks pass so on R25.
 - Mutants at the top: the draw has 30 in all and 20 in control logic, with
-  bars of 85% and 70%, and R24 catches 28 and 18. The four survivors change
+  bars of 85% and 70%, and R25 catches 28 and 18. The four survivors change
   nothing that the interface specification defines at the ports:
   - `!acknowledge` stuck at 1 in the AXI write start: in the functional mode
     the acknowledge always falls one core cycle after the request, before
