@@ -18,10 +18,10 @@ for VSS). The limits at workload power are 0.4% per rail in the tile and
 =========
 
 Table 1 gives the figures of each run as the sign-off reports them. The
-top's runs are of layout R24: the functional one is its whole sign-off in
+top's runs are of layout R25: the functional one is its whole sign-off in
 ``make signoff``, the shift one ``--only power,ir`` with the tile's own
 sign-off run beside it, so that each tile counts with its power. The tile's
-are of R13, whose tile R24 keeps. Percentages are of 0.70 V.
+are of R13, whose tile R25 keeps. Percentages are of 0.70 V.
 
 .. table:: Table 1. Static drop by level and workload, TT
 
@@ -123,15 +123,15 @@ the sign-off.
 2.3 Top, functional workload
 ----------------------------
 
-Sign-off run ``top.full`` (R24), lines of its log:
+Sign-off run ``top.full`` (R25), lines of its log:
 
 ::
 
-   PASS  power        5 of 5 items passed, 390 s
+   PASS  power        5 of 5 items passed, 514 s
            note: activity comes from a run without cell delays, so glitch power is left out
            note: each keygen_tile counts with the 4.582 mW of its own run
            note: the power of fakeram7_64x256 is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
-   PASS  ir           2 of 2 items passed, 549 s
+   PASS  ir           2 of 2 items passed, 735 s
            note: static, with ideal supplies: VDD at the 144 points of power.sources; VSS at the 136 points of power.sources
 
 and items of its report:
@@ -144,16 +144,16 @@ and items of its report:
 
 .. figure:: images/ir_top_func_VDD.png
 
-   Top, functional workload, VDD, from sign-off run ``top.full`` (R24)
+   Top, functional workload, VDD, from sign-off run ``top.full`` (R25)
 
 .. figure:: images/ir_top_func_VSS.png
 
-   Top, functional workload, VSS, from sign-off run ``top.full`` (R24)
+   Top, functional workload, VSS, from sign-off run ``top.full`` (R25)
 
 2.4 Top, shift workload
 -----------------------
 
-Sign-off run ``top.ir_shift`` (R24), with the same log lines as in func and
+Sign-off run ``top.ir_shift`` (R25), with the same log lines as in func and
 these items of its report:
 
 ::
@@ -169,11 +169,11 @@ figures hold more than the shift mode draws.
 
 .. figure:: images/ir_top_shift_VDD.png
 
-   Top, shift workload, VDD, from sign-off run ``top.ir_shift`` (R24)
+   Top, shift workload, VDD, from sign-off run ``top.ir_shift`` (R25)
 
 .. figure:: images/ir_top_shift_VSS.png
 
-   Top, shift workload, VSS, from sign-off run ``top.ir_shift`` (R24)
+   Top, shift workload, VSS, from sign-off run ``top.ir_shift`` (R25)
 
 3 Not done
 ==========

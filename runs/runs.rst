@@ -96,4 +96,8 @@ the level, macros left out.
    R24  top    sign-off, trial f    0.0     0         +4.4   7%        0       6,947     ``r24-field-trunk-channels-and-slew``
    R24  top    ECO and sign-off     +3.4    0         +5.3   7%        0       6,996     ``r24-field-trunk-channels-and-slew``
    R24  tile   sign-off PASS        +21.7   0         +9.3   0         0       3,486     ``r24-field-trunk-channels-and-slew``
+   R25  top    ECO, trial a,        -59.0   n/a       +5.4   7%        58      n/a       ``r25-tile-clock-nets-and-flat-timing``
+               stopped (flow)
+   R25  top    ECO and sign-off     +3.4    0         +5.3   7%        0       6,996     ``r25-tile-clock-nets-and-flat-timing``
+   R25  tile   sign-off PASS        +21.7   0         +9.3   0         0       3,486     ``r25-tile-clock-nets-and-flat-timing``
    ===  =====  ===================  ======  ========  =====  ========  ======  ========  ====================================

@@ -24,11 +24,11 @@ keygen_top,core_area_um2,82560.5
 keygen_top,die_area_um2,83190.5
 keygen_top,excepted_endpoints,6410
 keygen_top,exceptions,30
-keygen_top,hold_slack_ns,0.005289
+keygen_top,hold_slack_ns,0.005288
 keygen_top,max_delays_ns,4.642
 keygen_top,period_ns,0.714
-keygen_top,power_mw,128.941
-keygen_top,setup_slack_ns,0.003385
+keygen_top,power_mw,128.929
+keygen_top,setup_slack_ns,0.003394
 keygen_top,synth_cells,24453
 keygen_top,throughput_gpps,1.40056
 keygen_top,timed_endpoints,79165
