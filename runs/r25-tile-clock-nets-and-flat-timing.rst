@@ -204,3 +204,7 @@ sign-off; its tree buffers are not in the tree. The offsets of Table 2 come
 from the flow's own extraction of the top with the tiles' timing views and
 the tile's latency measured at each slew, those of Tables 1 and 3 from the
 flat session with the sign-off's SPEF.
+
+The continuous integration's ``.ci/run`` ran from a fresh clone of commit
+e851ac4 with an empty home folder and passed in 25 minutes. Its final DEF
+of the top is the same file as the build of record's.
